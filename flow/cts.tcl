@@ -7,7 +7,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 if {$::env(POST_CTS_REPAIR)} {
-  repair_timing_helper
+  if {[info exists ::env(POST_CTS_REPAIR_DESIGN)] && $::env(POST_CTS_REPAIR_DESIGN)} {
+    repair_design_helper
+  }
+  if {[info exists ::env(POST_CTS_SETUP_ITERATIONS)]} {
+    repair_timing_helper -setup -max_iterations $::env(POST_CTS_SETUP_ITERATIONS)
+    repair_timing_helper -hold
+  } else {
+    repair_timing_helper
+  }
 }
 detailed_placement
 check_placement -verbose

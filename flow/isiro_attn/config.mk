@@ -37,7 +37,7 @@ export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/isiro_attn/global_place.tcl
 # tile chain length, only to balance the top's chains
 export TILE_CHAIN_LENGTH = 685
-export POST_RESIZE_TCL = $(FLOW_DIR)/resize.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/isiro_attn/resize.tcl
 # The RTL still misses the clock on thousands of endpoints, so setup repair
 # works on the worst tenth of them to bound its run time.
 export TNS_END_PERCENT = 10
@@ -57,7 +57,13 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/isiro_attn/final_rc.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/isiro_attn/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/isiro_attn/cts.tcl
 
-# The top's first pass to GDS repairs timing only at placement, so that its
-# tree is judged before any repair is spent on it.
-export POST_CTS_REPAIR = 0
+# Setup and hold are repaired once the tree is built. Repair after global
+# routing is left out of this pass to bound its run time, since global
+# routing alone took 35 minutes.
+export POST_CTS_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 1
+# Slew is repaired again once the tree is built, because the port nets of
+# the band were left unbuffered at placement (see the SDC). Setup repair is
+# bounded, since it stalled on the tiles' reset inputs for over ten minutes.
+export POST_CTS_REPAIR_DESIGN = 1
+export POST_CTS_SETUP_ITERATIONS = 300

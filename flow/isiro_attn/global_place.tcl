@@ -2,35 +2,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band_top [expr {round(($::env(CORE_INSET_Y) + $::env(BAND_HEIGHT)) * $dbu)}]
 
-# the column lies between tiles 7 and 8
-foreach inst [$block getInsts] {
-  switch -regexp -- [$inst getName] {
-    {^u_tile_7$} { set column_x [expr {[[$inst getBBox] xMax] + round($::env(CHANNEL_WIDTH) * $dbu)}] }
-    {^u_tile_8$} { set column_end [expr {[[$inst getBBox] xMin] - round(($::env(CHANNEL_WIDTH) + 0.024) * $dbu)}] }
-  }
-}
-
 # logic left in the band
 # Global placement can leave a cell or two under the band's hard blockage.
-# They move sideways to 5 um inside the column, so that detailed placement
-# legalizes them there and not back at the column's edge.
-set margin [expr {round(5.0 * $dbu)}]
-set moved 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$inst isFixed] || [$master isBlock] || [regexp {^TIE} [$master getName]]} {
-    continue
-  }
-  if {[regexp {^(BUF|INV)} [$master getName]] && ![regexp {^_\d+_$} [lindex [split [$inst getName] /] end]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  if {$y < $band_top && ($x < $column_x || $x > $column_end)} {
-    set x [expr {min(max($x, $column_x + $margin), $column_end - $margin - [$master getWidth])}]
-    $inst setLocation $x $y
-    incr moved
-  }
-}
+# They move into the column, so that detailed placement legalizes them there
+# and not back at the column's edge.
+source $::env(FLOW_DIR)/isiro_attn/band.tcl
+set moved [move_band_logic]
 utl::info FLW 760 "band: $moved cells of logic moved from the band into the column"
 
 # result chain ties at the strip's ends
