@@ -1,15 +1,16 @@
 source constraints/isiro_attn_func.sdc
 
-# scan enable
+# scan enable and test mode
 # The flow times scan enable as data, so that the scan paths get their hold
-# repair. Sign-off holds it by case analysis in each mode. It changes with
-# the tester's shift clock, a virtual clock of 10 ns, and settles within one
-# of its periods. Test mode stays low, because its reset bypass is timed in
-# the shift mode at 10 ns.
-unset_case_analysis [get_ports scan_en]
+# repair. Sign-off holds both by case analysis in each mode. They change
+# with the tester's shift clock, a virtual clock of 10 ns, and settle within
+# one of its periods. Test mode is left free as well, because the port
+# buffer and the resizer skip a net under case analysis, and its net to the
+# 16 tiles stayed unbuffered over 1,100 um with a slew of 9.4 ns.
+unset_case_analysis [get_ports {scan_en test_mode}]
 create_clock -name tester -period 10000
-set_input_delay -clock tester -max 4000 [get_ports scan_en]
-set_input_delay -clock tester -min 0 [get_ports scan_en]
+set_input_delay -clock tester -max 4000 [get_ports {scan_en test_mode}]
+set_input_delay -clock tester -min 0 [get_ports {scan_en test_mode}]
 # one shift period for setup, wherever it goes
 set_multicycle_path 10 -setup -from [get_clocks tester]
 # hold stays at the launching edge

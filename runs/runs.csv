@@ -23,3 +23,8 @@ isiro_attn_place_5,isiro_attn,placement,-732.0,-145897.0,-56.7,,,20757.5
 isiro_attn_cts_1,isiro_attn,clock tree (no repair),-994.3,,-194.0,,,,
 isiro_attn_route_1,isiro_attn,detailed route stopped (out of memory),,,,0,,
 isiro_attn_place_6,isiro_attn,clock tree by design (no repair),-953.8,,-149.6,,,,
+attn_tile_route_4,attn_tile,GDS (SIGNOFF PASS),12.0,0.0,3.8,0,0,5403.3
+isiro_attn_place_7a,isiro_attn,placement (bridge cells legalized into the band),-1379.4,-238976.3,-481.7,,,20717.3
+isiro_attn_place_7b,isiro_attn,placement (column latency in the SDC),-481.5,-113747.0,-456.5,,,20683.5
+isiro_attn_cts_7b,isiro_attn,clock tree (tile pins ideal; discarded),-552.3,,-644.6,,,
+isiro_attn_place_8,isiro_attn,placement,-31.1,-3363.2,-57.2,0,,20813.5

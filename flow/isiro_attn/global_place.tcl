@@ -32,6 +32,32 @@ foreach {name side} {u_tile_0 west u_tile_15 east} {
   utl::info FLW 761 "$name: tie [$tie getName] for [$net getITermCount] pins placed at the $side end"
 }
 
+# port buffers on the west edge
+# Global placement pulls each port's buffer toward its logic, which left the
+# register bus's read data buffers in the column, 490 um from their pins,
+# and the resizer left those nets unrepeated (1.8 ns of slew at apb_prdata).
+# They stand at their pins instead, so that the long net lies between the
+# buffer and the logic.
+set west_x [[[$block findInst u_tile_0] getBBox] xMin]
+set placed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$box xMax] > $west_x} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(input|output)\d+$} [$inst getName]]} {
+      continue
+    }
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation [$core xMin] $y
+    incr placed
+  }
+}
+utl::info FLW 764 "ports: $placed buffers placed at their west-edge pins"
+
 # the band opens to buffers
 # Its blockages become soft once the logic is placed, so that repeaters and
 # clock buffers can be legalized there.

@@ -1,0 +1,124 @@
+isiro_attn, second pass through the clock tree
+==============================================
+
+Tile rebuilt
+------------
+
+The tile was built again from synthesis with the flow of commit 49bc678
+(``attn_tile_route_4``), at 6 threads, on an empty work folder. Commit
+c36eddc leaves the tile's steps as they were. Its
+figures repeat those of ``attn_tile_route_3`` exactly: 34,174 cells after
+synthesis, 4,559 hold buffers from the tree's repair, setup +12.0 ps at SS,
+hold +3.8 ps at FF, 10.51 mW, and SIGNOFF PASS. Its views for the top were
+written from this run's routed database, one corner a session.
+
+Placement (run 7)
+-----------------
+
+The synthesized top of commit 902e251 (finisher clocks in 14 groups) was
+placed with the routed tile's views. The band clean-up after global placement
+moved 30 cells of the register bridge into the column, and legalization then
+put 32 others back into the band, 430 to 485 um west of the column:
+
+.. code-block:: text
+
+   [INFO FLW-0760] band: 30 cells of logic moved from the band into the column
+   [INFO FLW-0762] band: 32 cells of logic moved back into the column after legalization
+   band: u_apb_bridge/_275_ (AO21x2_ASAP7_75t_L, 439.0 um out)
+   setup_wns_ps             -1379.4
+   u_apb_bridge/read_err -> ... _275_ (437.8 ps, 65 fF) ... -> u_apb_bridge/apb_pslverr
+
+Global placement had put these cells above the band, in the west end channel
+and along the lower edge of tiles 0 and 1, close to the APB pins
+(``apb_pslverr`` at x = 1.9 um, ``_275_`` at 46.6 um, 8.45 um high). The
+clean-up looked only at the band's rows, so they stayed. Once the band's
+blockages were soft, legalization moved them down into the band, the
+resizer buffered their nets there, and the clean-up after legalization moved
+them 440 um east, away from their repeaters. The clean-up now takes every
+cell of logic outside the column's x range at any height, and runs after
+global placement, after setup repair and after legalization
+(``flow/isiro_attn/band.tcl``). Placed again:
+
+.. code-block:: text
+
+   [INFO FLW-0760] band: 62 cells of logic moved from the band into the column
+   [INFO FLW-0763] band: 0 cells of logic moved into the column after repair
+   [INFO FLW-0762] band: 0 cells of logic moved back into the column after legalization
+
+Tile insertion in placement
+---------------------------
+
+For these placements the flow SDC gave the column's clock a latency of
+400 ps and the tile pins none, so as to stand for the designed tree before
+it is built. The timing reports showed that this was wrong. With ideal
+clocks OpenSTA already takes a macro's internal registers as clocked at the
+ideal edge, and moves its clock pin earlier by the view's clock tree path:
+
+.. code-block:: text
+
+   970.0 ^ u_tile_15/clk (attn_tile)
+   -357.8  612.2   macro clock tree delay
+    230.9  843.0   library setup time
+
+The extra latency therefore cost every path from the column into a tile
+400 ps (``u_tile_15/rst_n`` at -314 ps instead of +78 ps). The statement of
+``isiro_attn_place_4.rst`` that the views made every path out of a tile look
+418 ps late against ideal clocks was wrong for the same reason. The latency
+was taken out of the SDC.
+
+The flow writes the SDC that it has read into each stage's results, so the
+pin latencies rode along from synthesis into the clock-tree stage. There,
+with propagated clocks, a latency set on a pin makes that pin ideal, and the
+16 tile pins were timed at 0 ps against a column clocked at 1,019 ps:
+
+.. code-block:: text
+
+   0.0 1000.0   clock network delay (ideal)
+   970.0 ^ u_tile_0/clk (attn_tile)
+   -607.2   slack (VIOLATED)     u_core_reset/stage2 -> u_tile_0/rst_n
+   -693.8                        u_tile_7/rs_out_data -> result_west[4] (hold)
+   [INFO RSZ-0032] Inserted 9452 hold buffers.
+
+That tree and its repair were discarded, and the top is run again from
+synthesis.
+
+Ports and slew
+--------------
+
+Two more faults came out of the same reports. The scan ports were timed at
+the core clock in the flow, where scan enable is free, so the path from
+``scan_in[7]`` on the west edge to ``u_tile_7/scan_in[3]``, 425 um of band,
+failed by 425 ps at placement and by 790 ps after the tree, and setup repair
+stalled on it. Sign-off times the scan ports only in the shift mode at
+10 ns, so the flow SDC now gives them the shift period with their hold check
+kept. That net was also left without a repeater at a slew of 1,335 ps,
+because the tile's views carry no slew limit and no other load was on it.
+The flow SDC now sets the cells' own library limit, 320 ps, on every pin, and
+the resizer runs again after the tree (171 slew and 1 capacitance faults
+mended in the discarded run).
+
+Even then the slew report of the discarded tree kept three kinds of net:
+
+.. code-block:: text
+
+   u_tile_15/test_mode                   320.00 9366.39 -9046.39 (VIOLATED)
+   u_core_reset/_4_/B                    320.00 6568.41 -6248.41 (VIOLATED)
+   apb_prdata[2]                         320.00 1792.01 -1472.01 (VIOLATED)
+   u_apb_reset/stage1$_DFF_PN0_/SETN     320.00 1459.58 -1139.58 (VIOLATED)
+
+``test_mode`` ran from its pin to the 16 tiles and both reset synchronizers,
+1,100 um, with no buffer at all, and its slew reached the reset
+synchronizers' outputs through the test-mode bypass (1,456 ps at
+``u_core_reset/_4_/Y``). The flow's port buffering skips an input under case
+analysis, and the resizer left the net as it was, so the flow SDC now leaves
+test mode free, like scan enable, on the tester's clock. The register bus's read
+data left through port buffers that global placement had put in the column,
+next to their registers, and the 490 um nets from those buffers to the pins
+were not repeated. The buffers of the west-edge ports are now placed at
+their pins after global placement (``FLW-0764``), so that the long net lies
+on the logic's side, where the resizer repeats it.
+
+Run 8
+-----
+
+Not yet run at the time of writing.
