@@ -69,6 +69,12 @@ of a tile looked 418 ps late. The flow's placement repair spent 16 minutes on
 those paths. Until the top's tree is built, its placement should see the
 tile's clock pins that much earlier than its registers.
 
+This reading was wrong. With ideal clocks OpenSTA already moves a macro's
+clock pin earlier by the view's clock tree path (``macro clock tree delay``
+in its reports). The paths out of the tiles were timed as the designed tree
+will clock them, and the -344.8 ps had other causes, which were not read
+(``isiro_attn_route_2.rst``).
+
 ``scripts/check_floorplan.py isiro_attn`` failed one check: 13 cells of the
 register bridge stood in the band, 35 to 85 um west of the column. The band's
 clean-up after global placement had moved them into the column, and the

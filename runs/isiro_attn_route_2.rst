@@ -121,4 +121,44 @@ on the logic's side, where the resizer repeats it.
 Run 8
 -----
 
-Not yet run at the time of writing.
+The top was run again from synthesis with these fixes (commit 75525a0 for
+placement). Placement repair now works on the column's own paths, the worst
+of them in the row finisher's centring adders, and brings them close:
+
+.. code-block:: text
+
+          0* | ... | -357.154 |  -212636.7 | ... |   1363 | u_row_finisher/u_merge_diff/s1_raw[26]/D
+       final | ... |  -20.859 |    -9613.1 | ... |    171 | u_row_finisher/u_pair01/sum[19]/D
+   [INFO FLW-0764] ports: 83 buffers placed at their west-edge pins
+   [INFO FLW-0762] band: 0 cells of logic moved back into the column after legalization
+   summary: setup_wns_ps             -31.1
+   summary: hold_wns_ps              -57.2
+   summary: utilization_pct          60.1
+   summary: slvt_share_pct           2.5
+
+``scripts/check_floorplan.py isiro_attn`` passes on this placement.
+
+The first clock tree of run 8 put the tiles at 610 ps and the column at
+978 ps, 34 ps short of the tile's 402 ps of insertion. The hook added one
+``BUFx8`` ahead of the column's tree for it, and the column then measured
+1,362 ps, 384 ps later, which left the tiles 752 ps ahead of the column.
+That tree was discarded too. Why one
+buffer ahead of a single pin moved the column so far was not read. The hook
+now leaves a difference of less than two buffers as it is, and logs the
+number of pins behind the delay. Built again:
+
+.. code-block:: text
+
+   [INFO FLW-0772] clock: tiles at 610.2 ps, insertion 402.2 ps, column at 978.4 ps; 0 delay buffers on the column side, ahead of 1 pins
+   [INFO RSZ-0034] Found 44 slew violations.
+         final | ... |  -47.282 |   -10110.4 | ... |     83 | u_reg_file/rows_out[15]/D
+   [INFO RSZ-0046] Found 13798 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5841 hold buffers.
+   worst slack max -47.3
+   worst slack min -114.1
+
+Read again with both corners after the step, 717 endpoints still miss hold,
+the worst on ``u_tile_0/scan_in[0]`` (-148.5 ps at FF), the row finisher's
+scan inputs (-107 ps), the broadcast key exponent into tile 7 (-87 ps) and
+the scratchpad stream's input registers in ``u_stream_in`` (-67 ps, 270
+endpoints). These are left for repair on the routed database.

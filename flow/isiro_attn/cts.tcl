@@ -37,7 +37,13 @@ set column [mean_clock_arrival clk slow]
 set missing [expr {$tiles + $insertion - $column}]
 
 set chain_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+# A difference of less than two buffers is left as it is. In run 8 a single
+# buffer ahead of the column's tree, for 34 ps, moved the column 384 ps later
+# (978 to 1,362 ps), which was not yet read.
 set count [expr {int(round(abs($missing) / 24.0))}]
+if {$count < 2} {
+  set count 0
+}
 if {$missing > 0} {
   set moved {}
   foreach iterm [$trunk_end getITerms] {
@@ -65,8 +71,8 @@ foreach iterm $moved {
 global_connect
 detailed_placement
 estimate_parasitics -placement
-utl::info FLW 772 [format "clock: tiles at %.1f ps, insertion %.1f ps, column at %.1f ps; %d delay buffers on the %s side" \
-  $tiles $insertion $column $count [expr {$missing > 0 ? "column" : "tiles'"}]]
+utl::info FLW 772 [format "clock: tiles at %.1f ps, insertion %.1f ps, column at %.1f ps; %d delay buffers on the %s side, ahead of %d pins" \
+  $tiles $insertion $column $count [expr {$missing > 0 ? "column" : "tiles'"}] [llength $moved]]
 utl::info FLW 773 [format "clock: tiles at %.1f ps, column at %.1f ps after the delay" [tile_latency] [mean_clock_arrival clk slow]]
 
 source $::env(FLOW_DIR)/cts.tcl
