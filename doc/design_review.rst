@@ -67,8 +67,9 @@ fault. A row marked *open* is covered by a later stage and is not yet run.
      - Synthesis and placement runs ``attn_tile_synth_2``,
        ``attn_tile_place_3`` (tile at 58.8%, no overflow) and
        ``isiro_attn_synth_3``. The top's cells are far above the plan, and its
-       column was widened to hold them at 58%; run ``isiro_attn_place_4``
-       places them at 61.0% without overflow. The top's size stays open.
+       column was widened to hold them at 58%; run ``isiro_attn_place_8``
+       places them at 60.1% without overflow, with no logic outside the
+       column. The top's size stays open.
    * - R6
      - A 3 um south band had 108 M4 and M6 tracks, fewer than the west-edge
        pins and the nets that run to the column.

@@ -162,3 +162,23 @@ the worst on ``u_tile_0/scan_in[0]`` (-148.5 ps at FF), the row finisher's
 scan inputs (-107 ps), the broadcast key exponent into tile 7 (-87 ps) and
 the scratchpad stream's input registers in ``u_stream_in`` (-67 ps, 270
 endpoints). These are left for repair on the routed database.
+
+Global routing of run 8 met overflow that it could not clear:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+        srcs: ... net:clknet_0_u_reg_file\/g_offset\[37\].entry_clk ...
+        comment: capacity:18 usage:216 overflow:198
+        bbox = (499.3200, 60.9900) - (499.8900, 61.5600)
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_reg_file\/g_offset\[15\].entry_clk
+
+Each of the register file's 64 offset-table clock gates got a small tree of
+its own (a root and two leaf buffers for 32 registers), and 113 of those
+buffers stood within a 9 um square near the column's west edge, with their
+root nets at the tree's double spacing. Global routing dropped that rule on
+one net for every 30 rounds of rerouting, about one net every 10 minutes,
+and was stopped after 35 minutes. The rule is now dropped before global
+routing on the 441 clock nets behind the clock gates, and kept on the 8 nets
+of the trunk, the tiles' tree and the column's tree
+(``flow/isiro_attn/global_route.tcl``).

@@ -57,6 +57,9 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/isiro_attn/final_rc.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/isiro_attn/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/isiro_attn/cts.tcl
 
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/isiro_attn/global_route.tcl
+
 # Setup and hold are repaired once the tree is built. Repair after global
 # routing is left out of this pass to bound its run time, since global
 # routing alone took 35 minutes.

@@ -16,36 +16,38 @@ The picture is the routed tile at its outline of 58.752 x 141.21 um (run
 `attn_tile_route_3`), coloured by unit.
 
 The tile `attn_tile` is **signed off**: `signoff run` gives SIGNOFF PASS on
-run `attn_tile_route_3` (commit c3bdb81). The top `isiro_attn` is **not
-signed off**. It is placed and globally routed without overflow, but its
-clock tree misses by up to 994 ps, and it has not been routed in detail or
-run through `signoff` in full (see Status).
+run `attn_tile_route_3` (commit c3bdb81), and again, with the same figures, on
+its rebuild `attn_tile_route_4` (commit 49bc678). The top `isiro_attn` is
+**not signed off**. It is placed with its clock tree built and repaired (run
+8), and its routing and full `signoff` run are open (see Status).
 
 ## Targets and results
 
 Tile figures come from the sign-off run of `attn_tile_route_3` (flow of
-commit 6d3f054, RTL and views as committed in c3bdb81). Top figures come from
-`isiro_attn_place_4` (commit 2cd9cdd) and `isiro_attn_route_1` (placement
-run 5 and its clock tree, commit 9961cbc) as named. Bench, coverage and
-mutant figures of the top come from CI on commit 902e251.
+commit 6d3f054, RTL and views as committed in c3bdb81), repeated exactly by
+`attn_tile_route_4`. Top figures come from run 8 (`isiro_attn_place_8` and
+its clock tree, commit de93fc0), with the flow's own estimate of parasitics
+from placement. Bench, coverage and mutant figures of the top come from CI
+and from `signoff run --only mutants` on commit 49bc678.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | tile routed: +12.0 ps | `attn_tile_route_3` |
-| | | top placed: -344.8 ps with ideal top clocks against the tile's 418 ps insertion (open) | `isiro_attn_place_4` |
-| | | top after the stock clock tree, no repair: -994.3 ps, hold -194.0 ps (open) | `isiro_attn_route_1` |
-| | | top with the trunk and the tiles' own tree, no repair: -969.7 ps; tiles 383 ps ahead of the column against the 402 ps they need, 620 ps of skew on the finisher's one clock gate (open) | `isiro_attn_route_1` |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | tile routed: +12.0 ps | `attn_tile_route_3`, `attn_tile_route_4` |
+| | | top placed, ideal clocks: -31.1 ps (open) | `isiro_attn_place_8` |
+| | | top after its tree and repair: -47.3 ps, 83 endpoints (open) | run 8, `runs/isiro_attn_route_2.rst` |
 | hold at FF, 8 ps | met | tile routed: +3.8 ps | `attn_tile_route_3` |
-| shift mode, 100 MHz | met | tile routed: setup +5.56 ns, hold +3.8 ps | `attn_tile_route_3` |
+| | | top after its tree and repair: -114.1 ps (open) | run 8 |
+| shift mode, 100 MHz | met | tile routed: setup +5.56 ns, hold +3.8 ps; top not yet routed | `attn_tile_route_3` |
 | throughput, every tile busy | 16 query-key pairs per 8 cycles | 16.00 (`busy_pairs_per_8_cycles`), 19,600 cycles | top bench, `+test=workload` |
 | tile size | about 28,000 cells | 34,174 cells after synthesis (`BIAS_DEPTH` = 16), 41,098 placed | `attn_tile_route_3` |
-| top size | about 17,000 cells | 137,482 cells after synthesis (open) | `isiro_attn_place_4` |
-| SLVT share | at most 25% per level | tile 0.1%, top 2.8% | `scripts/check_floorplan.py` |
-| mutants caught | 26 of 30, 14 of 20 in control | tile 28 of 30 and 17 of 20; top 25 of 30 (open) and 15 of 20 | `signoff --only mutants` |
+| top size | about 17,000 cells | 137,625 cells after synthesis, 133,766 placed (open) | `isiro_attn_place_8` |
+| SLVT share | at most 25% per level | tile 0.1%, top 2.5% | `scripts/check_floorplan.py` |
+| mutants caught | 26 of 30, 14 of 20 in control | tile 28 of 30 and 17 of 20; top 25 of 30 (open) and 14 of 20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | tile 98.8% and 98.8%, top 100% and 100% | `signoff --only coverage` |
 | starting utilization | 58% | tile 57.9%, column 57.6% | `attn_tile_synth_2`, `isiro_attn_synth_3` |
-| routing | clean | tile: 0 router and 0 DRC violations; top: global route without overflow, detailed route open | `attn_tile_route_3`, `isiro_attn_route_1` |
-| outline | strip of about 8:1 | 1,203.174 x 150.12 um, 8.01:1 | `isiro_attn_place_4` |
+| utilization after placement | | tile 66.4%, column 60.1% | `attn_tile_route_3`, `isiro_attn_place_8` |
+| routing | clean | tile: 0 router and 0 DRC violations; top: open | `attn_tile_route_3` |
+| outline | strip of about 8:1 | 1,203.174 x 150.12 um, 8.01:1 | `isiro_attn_place_8` |
 | channels between tiles | at most 10 um | 1.728 um | floorplan |
 | routing layers | tile M1-M6, top M1-M7 | set in the flow, held by the floorplan check | floorplan |
 | static IR drop | 3% in all (tile 1.0%, top 2.0%) | tile 0.188% from its pins; top not yet run | `attn_tile_route_3` |
@@ -118,40 +120,35 @@ Closed:
   testbenches. Every bench run passes on the RTL. The tile's coverage and
   mutants meet their bars, and the top's coverage is 100% of lines and
   branches. The four-state reset simulation finds no unknown control output.
-- The tile, signed off (`attn_tile_route_3`): timing at SS and FF in both
-  modes, clocks, DRC, LVS against the database, equivalence, the gate-level
-  bench, power and IR drop. Its timing views for the top are written from the
-  routed database, one corner a session.
-- The top's floorplan: placement and global routing without overflow
-  (`isiro_attn_place_4`, `isiro_attn_route_1`), crossings and structure
-  checked on the placed top, and the floorplan check passing on placement
-  run 6.
+- The tile, signed off (`attn_tile_route_3`, rebuilt as `attn_tile_route_4`
+  with the same figures): timing at SS and FF in both modes, clocks, DRC,
+  LVS against the database, equivalence, the gate-level bench, power and IR
+  drop. Its timing views for the top are written from the routed database,
+  one corner a session.
+- The top's floorplan and placement: the floorplan check passes on run 8
+  (column 60.1%, SLVT 2.5%, no logic outside the column), placement without
+  global-route overflow, crossings and structure checked on an earlier
+  placed top.
+- The top's clock tree as the floorplan describes it: a trunk along the band,
+  the tiles on a tree of their own, the column 368 ps after the tile pins
+  against the tile's 402 ps of insertion (run 8).
 - The scan shift simulation passes on all 8 chains of the routed tile and
-  all 16 of the placed top (run 5), and fails on a cut chain.
+  all 16 of an earlier placed top, and fails on a cut chain.
 
 Open:
 
-- The top's size: 137,482 cells against the limit of 51,000. The row
+- The top's routing, GDS and full sign-off, and with them flat timing
+  across both levels, the top's IR drop and the scan simulation of the
+  routed top. Run 8 is being routed at the time of this commit.
+- The top's timing after its tree: setup -47.3 ps on 83 endpoints and hold
+  -114.1 ps on 717 endpoints (scan inputs, the finisher's scan links, the
+  broadcast into tile 7 and the scratchpad stream's input registers), in the
+  flow's placement estimate. They are to be repaired on the routed database.
+- The top's size: 137,625 cells after synthesis against the limit of 51,000. The row
   finisher, which must finish one FP32 layer-normalized row every 8 cycles to
   keep the tiles busy, takes about 96,000 of them. The specification's
   17,000 cells for the top do not provide for it (`signoff/pending`).
-- The top's clock tree, detailed routing, GDS and full sign-off, and with
-  them flat timing across both levels and the top's IR drop. The first
-  detailed route of the top ran out of memory (36 GB) in its first pass. The stock tree
-  delays the column's free registers by 780 ps to meet the tiles' insertion
-  but leaves the column's clock gates on the tiles' tree, so gated and free
-  registers run 700 ps apart (-994 ps). The tree has to be built as the
-  floorplan describes (`runs/isiro_attn_route_1.rst`). The top's hooks now
-  build it: a trunk along the band, the tiles on a tree of their own, and a
-  delay set from the tile's insertion, which placed the tiles 383 to 390 ps ahead of
-  the column in a trial. The row finisher's single clock gate for 4,807
-  registers left 620 ps of skew in that trial. The finisher now gates its
-  clocks in 14 groups under one enable (commit 902e251), which has not yet
-  been placed.
-- The top's placement still leaves about 50 cells of logic in the band after
-  legalization, which are moved back into the column after their repeaters
-  were built (runs 5 and 6), leaving nets up to 700 ps long. Until the top's tree is built, its placement also sees the tiles'
-  outputs 418 ps late against its ideal clocks.
 - The top's mutants: 25 of 30 caught against 26; the five survivors change
-  no port (`signoff/pending`).
+  no port, and the check's proof that would set them aside still reports the
+  design too large with `signoff` 1.6d (`signoff/pending`).
 - RTL freeze, which follows the top's first pass to GDS.
