@@ -87,9 +87,9 @@ top-finish:
 	$(TOP) do-gds
 
 top-picture:
-	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_DEF=$(TOP_RESULTS)/3_place.def \
+	PICTURE_ODB=$(TOP_RESULTS)/$(PICTURE_STAGE).odb PICTURE_DEF=build/isiro_attn_picture.def \
 	  openroad -no_init -exit flow/picture.tcl
-	$(KLAYOUT_PYTHON) flow/picture.py $(TOP_RESULTS)/3_place.def runs/isiro_attn_place.png \
+	$(KLAYOUT_PYTHON) flow/picture.py build/isiro_attn_picture.def runs/isiro_attn_$(PICTURE_NAME).png \
 	  1600 220 $(CELL_LEFS) $(abspath $(TILE_RESULTS)/attn_tile.lef)
 
 # checks

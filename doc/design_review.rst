@@ -76,9 +76,9 @@ fault. A row marked *open* is covered by a later stage and is not yet run.
      - high
      - A band of 30 rows (8.1 um), sized by track count, with the west-edge
        pins inside it on every other track.
-     - Global route of run ``isiro_attn_place_4``: no overflow in the band or
-       anywhere else; floorplan check of pin sides. Detailed routing of the
-       top is *open*.
+     - Global routes of runs ``isiro_attn_place_4`` and 8
+       (``isiro_attn_route_2``): no overflow in the band or anywhere else;
+       floorplan check of pin sides. Detailed routing of the top is *open*.
    * - R7
      - A score register loaded after 16 stages is overwritten by the next
        key's score in the cycle of value slice 7 when keys run back to back.

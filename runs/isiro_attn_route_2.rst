@@ -182,3 +182,48 @@ and was stopped after 35 minutes. The rule is now dropped before global
 routing on the 441 clock nets behind the clock gates, and kept on the 8 nets
 of the trunk, the tiles' tree and the column's tree
 (``flow/isiro_attn/global_route.tcl``).
+
+Global routing then took 13 minutes and ended without overflow:
+
+.. code-block:: text
+
+   [INFO FLW-0780] clock: double spacing dropped on 441 nets behind clock gates
+   M2             1196764        526044           43.96%             0 /  0 /  0
+   M3             1607037        572025           35.60%             0 /  0 /  0
+   Total          6773409       1767739           26.10%             0 /  0 /  0
+   [INFO ANT-0002] Found 0 net violations.
+
+Timed with global-route parasitics at both corners, without repair at this
+stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - placement
+     - clock tree
+     - global route
+   * - setup WNS, endpoints
+     - -31.1 ps (ideal clocks)
+     - -47.3 ps, 83
+     - -94.8 ps, 519 (480 in the row finisher)
+   * - hold WNS, endpoints
+     - -57.2 ps (ideal clocks)
+     - -114.1 ps
+     - -120.8 ps, 417 (269 in ``u_stream_in``)
+   * - setup TNS
+     - -3,363 ps
+     - -10,110 ps
+     - -12,497 ps
+
+The slew report at this stage has two faults left. The reset synchronizers'
+tie cells stood at the west end of the band, 485 um from their flip-flops,
+because the clean-up of the band passed over every tie cell, not only the
+two that feed the outer tiles (2,366 ps at
+``u_apb_reset/stage1$_DFF_PN0_/SETN``). The clean-up now moves every tie cell
+that drives no tile; this is not yet run. The tie net of tile 15's result
+chain inputs reaches 368 ps at its far pins, against the 320 ps that the
+flow SDC sets on tile pins.
+
+Detailed routing of this database was started at 8 threads with the machine
+to itself. Its first pass and any later stage are not part of this record.

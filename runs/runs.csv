@@ -28,3 +28,5 @@ isiro_attn_place_7a,isiro_attn,placement (bridge cells legalized into the band),
 isiro_attn_place_7b,isiro_attn,placement (column latency in the SDC),-481.5,-113747.0,-456.5,,,20683.5
 isiro_attn_cts_7b,isiro_attn,clock tree (tile pins ideal; discarded),-552.3,,-644.6,,,
 isiro_attn_place_8,isiro_attn,placement,-31.1,-3363.2,-57.2,0,,20813.5
+isiro_attn_cts_8,isiro_attn,clock tree with repair,-47.3,-10110.4,-114.1,,,
+isiro_attn_grt_8,isiro_attn,global route,-94.8,-12497.0,-120.8,0,,

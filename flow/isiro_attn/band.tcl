@@ -3,7 +3,24 @@
 # channel and along the west tiles' lower edge, near the APB pins. Buffers
 # and inverters stay, but for those of the design's own logic, which keep
 # the names that synthesis gave them (_148_). An inverter of the bridge left
-# in the band at the west end made a 460 um net.
+# in the band at the west end made a 460 um net. Tie cells move too, but for
+# those that drive a tile's pins at the strip's ends. The reset
+# synchronizers' ties stayed at the west end, 485 um from their flip-flops.
+proc tie_for_tile {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc move_band_logic {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -13,7 +30,10 @@ proc move_band_logic {} {
   set moved {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$inst isFixed] || [$master isBlock] || [regexp {^(TIE|TAPCELL)} [$master getName]]} {
+    if {[$inst isFixed] || [$master isBlock] || [regexp {^TAPCELL} [$master getName]]} {
+      continue
+    }
+    if {[regexp {^TIE} [$master getName]] && [tie_for_tile $inst]} {
       continue
     }
     if {[regexp {^(BUF|INV)} [$master getName]] && ![regexp {^_\d+_$} [lindex [split [$inst getName] /] end]]} {

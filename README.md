@@ -25,9 +25,9 @@ its rebuild `attn_tile_route_4` (commit 49bc678). The top `isiro_attn` is
 
 Tile figures come from the sign-off run of `attn_tile_route_3` (flow of
 commit 6d3f054, RTL and views as committed in c3bdb81), repeated exactly by
-`attn_tile_route_4`. Top figures come from run 8 (`isiro_attn_place_8` and
-its clock tree, commit de93fc0), with the flow's own estimate of parasitics
-from placement. Bench, coverage and mutant figures of the top come from CI
+`attn_tile_route_4`. Top figures come from run 8 (`isiro_attn_place_8`, its clock tree and its
+global route, commit 3072919), with the flow's own estimates of parasitics
+from placement and from global routing. Bench, coverage and mutant figures of the top come from CI
 and from `signoff run --only mutants` on commit 49bc678.
 
 | target | specification | measured | run |
@@ -35,8 +35,9 @@ and from `signoff run --only mutants` on commit 49bc678.
 | core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | tile routed: +12.0 ps | `attn_tile_route_3`, `attn_tile_route_4` |
 | | | top placed, ideal clocks: -31.1 ps (open) | `isiro_attn_place_8` |
 | | | top after its tree and repair: -47.3 ps, 83 endpoints (open) | run 8, `runs/isiro_attn_route_2.rst` |
+| | | top at global route: -94.8 ps, 519 endpoints (open) | run 8 |
 | hold at FF, 8 ps | met | tile routed: +3.8 ps | `attn_tile_route_3` |
-| | | top after its tree and repair: -114.1 ps (open) | run 8 |
+| | | top after its tree and repair: -114.1 ps; at global route -120.8 ps, 417 endpoints (open) | run 8 |
 | shift mode, 100 MHz | met | tile routed: setup +5.56 ns, hold +3.8 ps; top not yet routed | `attn_tile_route_3` |
 | throughput, every tile busy | 16 query-key pairs per 8 cycles | 16.00 (`busy_pairs_per_8_cycles`), 19,600 cycles | top bench, `+test=workload` |
 | tile size | about 28,000 cells | 34,174 cells after synthesis (`BIAS_DEPTH` = 16), 41,098 placed | `attn_tile_route_3` |
@@ -46,7 +47,7 @@ and from `signoff run --only mutants` on commit 49bc678.
 | coverage | 90% of lines and branches | tile 98.8% and 98.8%, top 100% and 100% | `signoff --only coverage` |
 | starting utilization | 58% | tile 57.9%, column 57.6% | `attn_tile_synth_2`, `isiro_attn_synth_3` |
 | utilization after placement | | tile 66.4%, column 60.1% | `attn_tile_route_3`, `isiro_attn_place_8` |
-| routing | clean | tile: 0 router and 0 DRC violations; top: open | `attn_tile_route_3` |
+| routing | clean | tile: 0 router and 0 DRC violations; top: global route without overflow, detailed route open | `attn_tile_route_3`, run 8 |
 | outline | strip of about 8:1 | 1,203.174 x 150.12 um, 8.01:1 | `isiro_attn_place_8` |
 | channels between tiles | at most 10 um | 1.728 um | floorplan |
 | routing layers | tile M1-M6, top M1-M7 | set in the flow, held by the floorplan check | floorplan |
@@ -137,13 +138,17 @@ Closed:
 
 Open:
 
-- The top's routing, GDS and full sign-off, and with them flat timing
-  across both levels, the top's IR drop and the scan simulation of the
-  routed top. Run 8 is being routed at the time of this commit.
-- The top's timing after its tree: setup -47.3 ps on 83 endpoints and hold
-  -114.1 ps on 717 endpoints (scan inputs, the finisher's scan links, the
-  broadcast into tile 7 and the scratchpad stream's input registers), in the
-  flow's placement estimate. They are to be repaired on the routed database.
+- The top's detailed routing, GDS and full sign-off, and with them flat
+  timing across both levels, the top's IR drop and the scan simulation of
+  the routed top. Run 8 is routed globally without overflow; its detailed
+  routing did not finish within this pass.
+- The top's timing: at global route, setup -94.8 ps on 519 endpoints (480 of
+  them in the row finisher) and hold -120.8 ps on 417 endpoints (269 of them
+  the scratchpad stream's input registers), before any repair at that
+  stage. They are to be repaired after global routing and on the routed
+  database. The reset synchronizers' tie cells stood 485 um from their
+  flip-flops (2.4 ns of slew); the band clean-up that moves them is not yet
+  run.
 - The top's size: 137,625 cells after synthesis against the limit of 51,000. The row
   finisher, which must finish one FP32 layer-normalized row every 8 cycles to
   keep the tiles busy, takes about 96,000 of them. The specification's
