@@ -225,5 +225,33 @@ that drives no tile; this is not yet run. The tie net of tile 15's result
 chain inputs reaches 368 ps at its far pins, against the 320 ps that the
 flow SDC sets on tile pins.
 
-Detailed routing of this database was started at 8 threads with the machine
-to itself. Its first pass and any later stage are not part of this record.
+Detailed routing of this database ran at 8 threads, with the machine to
+itself but for one timing session of 7 GB. Its first pass ended after 34
+minutes with 66,440 violations at a peak of 42.2 GB, and 7 GB of swap in
+use during the second pass:
+
+.. code-block:: text
+
+   Completing 60% with 26343 violations.
+   elapsed time = 00:16:12, memory = 35536.82 (MB).
+   [INFO DRT-0199]   Number of violations = 66440.
+   [INFO DRT-0267] cpu time = 04:20:57, elapsed time = 00:34:28, memory = 40367.04 (MB), peak = 42229.18 (MB)
+
+The tile's first pass ended with 10,495 violations on 41,098 cells, so the
+top has about twice as many for each cell. Where they lie was not read. The
+second pass had 51,869 left at 30% when the route was stopped at the end of
+this pass of work. The
+top therefore still has no GDS, no sign-off run and no flat timing. The
+next route needs the memory that this one reached, and the first pass's
+violations read by place before it.
+
+Repair after global routing
+---------------------------
+
+The flow's repair after global routing (``SKIP_INCREMENTAL_REPAIR = 0``) was
+tried on a copy of run 8's tree in a work folder of its own, at 4 threads,
+beside the detailed route and partly in swap. Its slew repair inserted 87
+buffers on 46 nets, and its setup repair took the worst slack from -94.8 ps
+to -75.6 ps and the setup TNS from -23,258 ps to -14,625 ps in 865
+iterations, then stalled on ``me_valid``; it was stopped before its hold
+repair. The flow still runs without this repair, until it has been run whole.

@@ -140,8 +140,10 @@ Open:
 
 - The top's detailed routing, GDS and full sign-off, and with them flat
   timing across both levels, the top's IR drop and the scan simulation of
-  the routed top. Run 8 is routed globally without overflow; its detailed
-  routing did not finish within this pass.
+  the routed top. Run 8 is routed globally without overflow. Its detailed
+  routing ended its first pass with 66,440 violations at a peak of 42.2 GB
+  and was stopped in its second pass, unfinished
+  (`runs/isiro_attn_route_2.rst`).
 - The top's timing: at global route, setup -94.8 ps on 519 endpoints (480 of
   them in the row finisher) and hold -120.8 ps on 417 endpoints (269 of them
   the scratchpad stream's input registers), before any repair at that
