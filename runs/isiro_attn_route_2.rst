@@ -6,14 +6,13 @@ Tile rebuilt
 
 The tile was built again from synthesis with the flow of commit 49bc678
 (``attn_tile_route_4``), at 6 threads, on an empty work folder. Commit
-c36eddc leaves the tile's steps as they were. Its
-figures repeat those of ``attn_tile_route_3`` exactly: 34,174 cells after
+c36eddc leaves the tile's steps as they were. Its figures repeat those of ``attn_tile_route_3`` exactly: 34,174 cells after
 synthesis, 4,559 hold buffers from the tree's repair, setup +12.0 ps at SS,
 hold +3.8 ps at FF, 10.51 mW, and SIGNOFF PASS. Its views for the top were
 written from this run's routed database, one corner a session.
 
-Placement (run 7)
------------------
+Placement (runs 7a and 7b)
+--------------------------
 
 The synthesized top of commit 902e251 (finisher clocks in 14 groups) was
 placed with the routed tile's views. The band clean-up after global placement
@@ -37,7 +36,7 @@ resizer buffered their nets there, and the clean-up after legalization moved
 them 440 um east, away from their repeaters. The clean-up now takes every
 cell of logic outside the column's x range at any height, and runs after
 global placement, after setup repair and after legalization
-(``flow/isiro_attn/band.tcl``). Placed again:
+(``flow/isiro_attn/band.tcl``). Placed again (run 7b):
 
 .. code-block:: text
 
@@ -61,7 +60,8 @@ ideal edge, and moves its clock pin earlier by the view's clock tree path:
     230.9  843.0   library setup time
 
 The extra latency therefore cost every path from the column into a tile
-400 ps (``u_tile_15/rst_n`` at -314 ps instead of +78 ps). The statement of
+400 ps (``u_tile_15/rst_n`` read -322.2 ps with it and +77.8 ps without it,
+on the placement of run 7a). The statement of
 ``isiro_attn_place_4.rst`` that the views made every path out of a tile look
 418 ps late against ideal clocks was wrong for the same reason. The latency
 was taken out of the SDC.
@@ -142,8 +142,8 @@ The first clock tree of run 8 put the tiles at 610 ps and the column at
 978 ps, 34 ps short of the tile's 402 ps of insertion. The hook added one
 ``BUFx8`` ahead of the column's tree for it, and the column then measured
 1,362 ps, 384 ps later, which left the tiles 752 ps ahead of the column.
-That tree was discarded too. Why one
-buffer ahead of a single pin moved the column so far was not read. The hook
+That tree was discarded too. Why one buffer ahead of a single pin moved the
+column so far was not read. The hook
 now leaves a difference of less than two buffers as it is, and logs the
 number of pins behind the delay. Built again:
 
@@ -174,11 +174,11 @@ Global routing of run 8 met overflow that it could not clear:
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_reg_file\/g_offset\[15\].entry_clk
 
 Each of the register file's 64 offset-table clock gates got a small tree of
-its own (a root and two leaf buffers for 32 registers), and 113 of those
+its own (a root and up to two leaf buffers), and 113 of those
 buffers stood within a 9 um square near the column's west edge, with their
 root nets at the tree's double spacing. Global routing dropped that rule on
-one net for every 30 rounds of rerouting, about one net every 10 minutes,
-and was stopped after 35 minutes. The rule is now dropped before global
+one net for every 30 rounds of rerouting (two nets in 25 minutes), and was
+stopped after 35 minutes. The rule is now dropped before global
 routing on the 441 clock nets behind the clock gates, and kept on the 8 nets
 of the trunk, the tiles' tree and the column's tree
 (``flow/isiro_attn/global_route.tcl``).
