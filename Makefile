@@ -16,7 +16,7 @@ TOP = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=flow/isiro_attn/config.mk WOR
 REPORT = run RUN_SCRIPT=flow/report.tcl RUN_LOG_NAME_STEM=3_report REPORT_STAGE=3_place
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-abstract tile-picture \
-        top-synth top-floorplan top-place top-cts top-route top-finish top-picture \
+        top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-picture \
         check-floorplan ci-flow clean-tile clean-top
 
 # tile: each stage starts from the database that the previous one saved
@@ -85,6 +85,19 @@ top-route:
 top-finish:
 	$(TOP) do-finish
 	$(TOP) do-gds
+
+# timing repair on the routed top, as a flow variant of its own
+ECO_RESULTS = build/isiro_attn/results/asap7/isiro_attn/eco
+ECO = $(TOP) FLOW_VARIANT=eco
+
+top-eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	cp $(TOP_RESULTS)/6_final.spef $(ECO_RESULTS)/eco_start.spef
+	$(ECO) run RUN_SCRIPT=flow/isiro_attn/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO) do-6_report do-gds
 
 top-picture:
 	PICTURE_ODB=$(TOP_RESULTS)/$(PICTURE_STAGE).odb PICTURE_DEF=build/isiro_attn_picture.def \

@@ -1,10 +1,12 @@
 include = ["signoff/isiro_attn.limits.toml", "signoff/isiro_attn.power.toml"]
 design = "designs/isiro_attn.json"
+# the top is ten times the tile, so every tool gets four times its time
+patience = 4
 
 [files]
 synth = "build/isiro_attn/results/asap7/isiro_attn/base/1_2_yosys.v"
-odb = "build/isiro_attn/results/asap7/isiro_attn/base/$stage.odb"
-gds = "build/isiro_attn/results/asap7/isiro_attn/base/6_final.gds"
+odb = "build/isiro_attn/results/asap7/isiro_attn/$variant/$stage.odb"
+gds = "build/isiro_attn/results/asap7/isiro_attn/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -21,7 +23,9 @@ stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
 
 [vars]
-# the routed database; an earlier one for checks that need no routing
+# the routed database, or its repaired copy (-D variant=eco); an earlier
+# stage for checks that need no routing
+variant = "base"
 stage = "6_final"
 tile = "build/attn_tile/results/asap7/attn_tile/base"
 

@@ -14,6 +14,7 @@ export TILE_VIEWS ?= build/attn_tile/results/asap7/attn_tile/base
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/attn_tile.lef
 export SLOW_BLOCK_LIBS = $(TILE_VIEWS)/attn_tile_slow.lib
 export FAST_BLOCK_LIBS = $(TILE_VIEWS)/attn_tile_fast.lib
+export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
 
 # floorplan
 include $(FLOW_DIR)/floorplan.mk
@@ -70,3 +71,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # bounded, since it stalled on the tiles' reset inputs for over ten minutes.
 export POST_CTS_REPAIR_DESIGN = 1
 export POST_CTS_SETUP_ITERATIONS = 300
+
+# repair on the routed database (make top-eco)
+export ECO_SETUP_ITERATIONS = 200
