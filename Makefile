@@ -6,6 +6,9 @@ CELL_LEFS = $(LEF)/asap7_tech_1x_201209.lef $(LEF)/asap7sc7p5t_28_L_1x_220121a.l
             $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 TILE_RESULTS = build/attn_tile/results/asap7/attn_tile/base
 TOP_RESULTS = build/isiro_attn/results/asap7/isiro_attn/base
+# the top's final database is the repaired copy that top-eco writes
+TOP_VARIANT ?= eco
+TOP_FINAL = build/isiro_attn/results/asap7/isiro_attn/$(TOP_VARIANT)
 
 # Each level runs at a fixed thread count, so that its runs repeat exactly.
 TILE_CORES ?= 6
@@ -100,7 +103,7 @@ top-eco:
 	$(ECO) do-6_report do-gds
 
 top-picture:
-	PICTURE_ODB=$(TOP_RESULTS)/$(PICTURE_STAGE).odb PICTURE_DEF=build/isiro_attn_picture.def \
+	PICTURE_ODB=$(if $(filter 6_final,$(PICTURE_STAGE)),$(TOP_FINAL),$(TOP_RESULTS))/$(PICTURE_STAGE).odb PICTURE_DEF=build/isiro_attn_picture.def \
 	  openroad -no_init -exit flow/picture.tcl
 	$(KLAYOUT_PYTHON) flow/picture.py build/isiro_attn_picture.def runs/isiro_attn_$(PICTURE_NAME).png \
 	  1600 220 $(CELL_LEFS) $(abspath $(TILE_RESULTS)/attn_tile.lef)
@@ -211,7 +214,7 @@ power-sources:
 .PHONY: scan-sim
 
 scan-sim:
-	$(PYTHON) scripts/scan_sim.py --level all --jobs 4
+	$(PYTHON) scripts/scan_sim.py --level all --jobs 4 --top-netlist $(TOP_FINAL)/6_final.v
 
 # both levels from a clean checkout to GDS, then sign-off and the project's
 # own checks; every check runs, and the target fails if any of them failed
@@ -219,10 +222,10 @@ scan-sim:
 
 signoff:
 	$(MAKE) tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-abstract
-	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-finish
+	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-finish top-eco
 	status=0; \
 	signoff run signoff/attn_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/isiro_attn.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/isiro_attn.toml -j $(SIGNOFF_JOBS) -D variant=$(TOP_VARIANT) || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) reset-sim || status=1; \

@@ -73,4 +73,4 @@ export POST_CTS_REPAIR_DESIGN = 1
 export POST_CTS_SETUP_ITERATIONS = 300
 
 # repair on the routed database (make top-eco)
-export ECO_SETUP_ITERATIONS = 200
+export ECO_SETUP_ITERATIONS = 0

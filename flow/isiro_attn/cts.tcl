@@ -75,4 +75,9 @@ utl::info FLW 772 [format "clock: tiles at %.1f ps, insertion %.1f ps, column at
   $tiles $insertion $column $count [expr {$missing > 0 ? "column" : "tiles'"}] [llength $moved]]
 utl::info FLW 773 [format "clock: tiles at %.1f ps, column at %.1f ps after the delay" [tile_latency] [mean_clock_arrival clk slow]]
 
+# trunk and tile root as built
+# Setup repair after the tree of run 8 cloned the tiles' clock root and left
+# the clone's input unconnected.
+set_dont_touch [get_cells -quiet {tile_clock_root clock_trunk_* clock_delay_*}]
+
 source $::env(FLOW_DIR)/cts.tcl

@@ -19,10 +19,38 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
 }
 
-# repair on the routed database
+# edits on the routed database
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -max_iterations $::env(ECO_SETUP_ITERATIONS) -skip_pin_swap
+
+# clones left without an input
+# Setup repair after the tree of run 8 cloned the tiles' clock root and left
+# the clone's input unconnected, so two of its tile pins and two slew buffers
+# had no clock. The clone takes its original's input net.
+set rejoined {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clone_\d+_(.+)$} [$inst getName] -> original_name]} {
+    continue
+  }
+  set original [$block findInst $original_name]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] ne "NULL" || $original eq "NULL"} {
+      continue
+    }
+    set net [[$original findITerm [[$iterm getMTerm] getName]] getNet]
+    $iterm connect $net
+    lappend rejoined $net
+    utl::info FLW 791 "eco: [$inst getName]/[[$iterm getMTerm] getName] joined to [$net getName]"
+  }
+}
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# timing repair
+if {$::env(ECO_SETUP_ITERATIONS) > 0} {
+  repair_timing -setup -max_iterations $::env(ECO_SETUP_ITERATIONS) -skip_pin_swap
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # only new and resized cells move
@@ -59,6 +87,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $rejoined {
+  dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]
