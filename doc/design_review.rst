@@ -78,7 +78,9 @@ fault. A row marked *open* is covered by a later stage and is not yet run.
        pins inside it on every other track.
      - Global routes of runs ``isiro_attn_place_4`` and 8
        (``isiro_attn_route_2``): no overflow in the band or anywhere else;
-       floorplan check of pin sides. Detailed routing of the top is *open*.
+       floorplan check of pin sides. Detailed routing of run 8 ends without
+       violations, and sign-off's routing, DRC and LVS checks pass on it
+       (``isiro_attn_final_8``).
    * - R7
      - A score register loaded after 16 stages is overwritten by the next
        key's score in the cycle of value slice 7 when keys run back to back.
@@ -120,7 +122,9 @@ fault. A row marked *open* is covered by a later stage and is not yet run.
      - Each domain shifts on its own clock pin and no chain crosses domains.
      - ``scripts/scan_sim.py`` shifts every chain of both levels, and fails on
        a cut chain; shift-mode timing of the routed tile in ``signoff``
-       (``attn_tile_route_1``). Shift timing of the routed top is *open*.
+       (``attn_tile_route_1``). Shift timing of the routed top
+       (``isiro_attn_final_8``): setup met at TT and FF and -0.3 ps at SS,
+       hold -121 ps at SS from the row finisher's gated-clock skew, *open*.
    * - R12
      - A 50 x 106 um tile is 392.6 rows and 925.9 sites, and its mirrored
        pins land off the M5 and M7 tracks.

@@ -356,3 +356,13 @@ one register, in the run record of the cloned registers. Where the copies of a
 group are equal, copy 0 is the one kept when the group is merged. Copies made
 by synthesis or by timing repair belong in the same record. The placed tile
 of that record has none.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 902e251, the RTL from which both levels were
+first taken to GDS (tile run ``attn_tile_route_4``, top run 8). The outlines
+are frozen with it: 58.752 x 141.21 um for the tile and 1,203.174 x 150.12 um
+for the top. From then on an RTL or outline change needs a reason from a
+report, a review finding or a failing test, and is recorded in ``runs/``
+with that reason.

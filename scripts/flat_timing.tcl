@@ -25,7 +25,6 @@ if {![llength $::env(FLAT_LIBS)]} {
   fail "no Liberty files for $corner"
 }
 
-suppress_message STA 1212
 foreach lib $::env(FLAT_LIBS) {
   read_liberty $lib
 }
@@ -34,19 +33,14 @@ read_verilog $top_out/layout/final.v
 link_design isiro_attn
 
 # parasitics, the tile's once for each copy
-proc read_parasitics {file args} {
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
-  read_spef {*}$args $file
-  sta::set_path_divider /
-}
-set copies [get_cells -quiet u_tile_*]
+set copies [get_cells -quiet -filter "ref_name == attn_tile" *]
 if {[llength $copies] != 16} {
   fail "expected 16 tile copies, found [llength $copies]"
 }
 foreach copy $copies {
-  read_parasitics $tile_out/parasitics/$corner.spef -path [get_full_name $copy]
+  read_spef -path [get_full_name $copy] $tile_out/parasitics/$corner.spef
 }
-read_parasitics $top_out/parasitics/$corner.spef
+read_spef $top_out/parasitics/$corner.spef
 
 set ::clock_tree_built 1
 read_sdc constraints/isiro_attn_$mode.sdc

@@ -18,8 +18,12 @@ The picture is the routed tile at its outline of 58.752 x 141.21 um (run
 The tile `attn_tile` is **signed off**: `signoff run` gives SIGNOFF PASS on
 run `attn_tile_route_3` (commit c3bdb81), and again, with the same figures, on
 its rebuild `attn_tile_route_4` (commit 49bc678). The top `isiro_attn` is
-**not signed off**. It is placed with its clock tree built and repaired (run
-8), and its routing and full `signoff` run are open (see Status).
+**not signed off**. Run 8 is routed without violations and streamed to GDS,
+and its full `signoff` run (`isiro_attn_final_8`, commit d3111a6) ends in
+SIGNOFF FAIL: 17 checks pass, DRC and LVS among them, and its misses stand
+in `signoff/pending`. The worst of them, eight tiles without a clock, is
+mended by the repair stage on the routed database (`make top-eco`), whose
+database has not yet had a full run (see Status).
 
 ## Targets and results
 
@@ -27,7 +31,8 @@ Tile figures come from the sign-off run of `attn_tile_route_3` (flow of
 commit 6d3f054, RTL and views as committed in c3bdb81), repeated exactly by
 `attn_tile_route_4`. Top figures come from run 8 (`isiro_attn_place_8`, its clock tree and its
 global route, commit 3072919), with the flow's own estimates of parasitics
-from placement and from global routing. Bench, coverage and mutant figures of the top come from CI
+from placement and from global routing, and from the sign-off run on its
+routed database (`isiro_attn_final_8`, finish of commit d3111a6). Bench, coverage and mutant figures of the top come from CI
 and from `signoff run --only mutants` on commit 49bc678.
 
 | target | specification | measured | run |
@@ -36,23 +41,25 @@ and from `signoff run --only mutants` on commit 49bc678.
 | | | top placed, ideal clocks: -31.1 ps (open) | `isiro_attn_place_8` |
 | | | top after its tree and repair: -47.3 ps, 83 endpoints (open) | run 8, `runs/isiro_attn_route_2.rst` |
 | | | top at global route: -94.8 ps, 519 endpoints (open) | run 8 |
+| | | top routed, sign-off: -277 ps, 429 endpoints, scan ports and row finisher (open) | `isiro_attn_final_8` |
 | hold at FF, 8 ps | met | tile routed: +3.8 ps | `attn_tile_route_3` |
 | | | top after its tree and repair: -114.1 ps; at global route -120.8 ps, 417 endpoints (open) | run 8 |
-| shift mode, 100 MHz | met | tile routed: setup +5.56 ns, hold +3.8 ps; top not yet routed | `attn_tile_route_3` |
+| | | top routed, sign-off: -86 ps at FF, 448 endpoints; -121 ps at SS (open) | `isiro_attn_final_8` |
+| shift mode, 100 MHz | met | tile routed: setup +5.56 ns, hold +3.8 ps; top routed: setup -0.3 ps, hold -121 ps at SS (open) | `attn_tile_route_3`, `isiro_attn_final_8` |
 | throughput, every tile busy | 16 query-key pairs per 8 cycles | 16.00 (`busy_pairs_per_8_cycles`), 19,600 cycles | top bench, `+test=workload` |
 | tile size | about 28,000 cells | 34,174 cells after synthesis (`BIAS_DEPTH` = 16), 41,098 placed | `attn_tile_route_3` |
-| top size | about 17,000 cells | 137,625 cells after synthesis, 133,766 placed (open) | `isiro_attn_place_8` |
+| top size | about 17,000 cells | 137,609 cells after synthesis, 150,211 placed (open) | `isiro_attn_final_8` |
 | SLVT share | at most 25% per level | tile 0.1%, top 2.5% | `scripts/check_floorplan.py` |
 | mutants caught | 26 of 30, 14 of 20 in control | tile 28 of 30 and 17 of 20; top 25 of 30 (open) and 14 of 20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | tile 98.8% and 98.8%, top 100% and 100% | `signoff --only coverage` |
 | starting utilization | 58% | tile 57.9%, column 57.6% | `attn_tile_synth_2`, `isiro_attn_synth_3` |
 | utilization after placement | | tile 66.4%, column 60.1% | `attn_tile_route_3`, `isiro_attn_place_8` |
-| routing | clean | tile: 0 router and 0 DRC violations; top: global route without overflow, detailed route open | `attn_tile_route_3`, run 8 |
-| outline | strip of about 8:1 | 1,203.174 x 150.12 um, 8.01:1 | `isiro_attn_place_8` |
+| routing | clean | tile: 0 router and 0 DRC violations; top: 0 router violations, 0 DRC violations in 388 sampled windows, LVS clean | `attn_tile_route_3`, `isiro_attn_final_8` |
+| outline | strip of about 8:1 | 1,203.174 x 150.12 um, 8.01:1; die 180,620 um2, core 179,906 um2 | `isiro_attn_final_8` |
 | channels between tiles | at most 10 um | 1.728 um | floorplan |
 | routing layers | tile M1-M6, top M1-M7 | set in the flow, held by the floorplan check | floorplan |
-| static IR drop | 3% in all (tile 1.0%, top 2.0%) | tile 0.188% from its pins; top not yet run | `attn_tile_route_3` |
-| power | | tile 10.51 mW at TT on its workload | `attn_tile_route_3` |
+| static IR drop | 3% in all (tile 1.0%, top 2.0%) | tile 0.188% from its pins; top not measured, since its workload failed on the final netlist (open) | `attn_tile_route_3`, `isiro_attn_final_8` |
+| power | | tile 10.51 mW at TT on its workload; top not measured (open) | `attn_tile_route_3`, `isiro_attn_final_8` |
 
 ## Building and testing
 
@@ -135,27 +142,41 @@ Closed:
   against the tile's 402 ps of insertion (run 8).
 - The scan shift simulation passes on all 8 chains of the routed tile and
   all 16 of an earlier placed top, and fails on a cut chain.
+- The top's first pass to GDS: run 8 routed in detail without violations
+  (19 iterations, 1 h 59 min, 45.6 GB at 8 threads), the tile GDS merged,
+  and a full `signoff` run on it (`isiro_attn_final_8`, 76 min): placement,
+  grid, routing, DRC in 388 sampled windows, LVS against the database,
+  crossings, macros, parasitics, corners, SDC, exceptions, levels, bench and
+  coverage pass (`runs/isiro_attn_route_3.rst`).
+- RTL freeze at commit 902e251, with the outlines of both levels
+  (`doc/spec.rst`).
 
 Open:
 
-- The top's detailed routing, GDS and full sign-off, and with them flat
-  timing across both levels, the top's IR drop and the scan simulation of
-  the routed top. Run 8 is routed globally without overflow. Its detailed
-  routing ended its first pass with 66,440 violations at a peak of 42.2 GB
-  and was stopped in its second pass, unfinished
-  (`runs/isiro_attn_route_2.rst`).
-- The top's timing: at global route, setup -94.8 ps on 519 endpoints (480 of
-  them in the row finisher) and hold -120.8 ps on 417 endpoints (269 of them
-  the scratchpad stream's input registers), before any repair at that
-  stage. They are to be repaired after global routing and on the routed
-  database. The reset synchronizers' tie cells stood 485 um from their
-  flip-flops (2.4 ns of slew); the band clean-up that moves them is not yet
-  run.
-- The top's size: 137,625 cells after synthesis against the limit of 51,000. The row
+- Eight tiles without a clock in run 8's routed database. Setup repair after
+  the tree cloned the tiles' clock root and left the clone's input
+  unconnected, which sign-off's structure, constraint, equivalence and
+  gate-level checks all report. The tree hook now keeps the root from
+  repair, and the repair stage on the routed database (`make top-eco`)
+  joins the clone to the trunk and repairs hold; its database is not yet
+  signed off.
+- The top's timing at sign-off on run 8: setup -277 ps at SS on 429
+  endpoints (scan ports timed at 1 GHz in functional mode, and the row
+  finisher) and hold -121 ps at SS and -86 ps at FF (343 ps of skew between
+  the row finisher's gated clock groups). Slew over 320 ps on 1,403 pins at
+  SS, the worst on the reset synchronizers' tie nets (1.73 ns), whose fix in
+  the band clean-up was not in this run. Port skew 99 ps on 7 of 531
+  scratchpad input registers.
+- The top's power, IR drop and gate-level bench, which need the repaired
+  database, and flat timing across both levels, the scan simulation and the
+  gate-level latency check on it.
+- Equivalence of the tiles' scan inputs, which the flow stitches after
+  placement and the sign-off configuration does not yet name as inserted.
+- The top's size: 137,609 cells after synthesis against the limit of 51,000. The row
   finisher, which must finish one FP32 layer-normalized row every 8 cycles to
   keep the tiles busy, takes about 96,000 of them. The specification's
   17,000 cells for the top do not provide for it (`signoff/pending`).
 - The top's mutants: 25 of 30 caught against 26; the five survivors change
   no port, and the check's proof that would set them aside still reports the
   design too large with `signoff` 1.6d (`signoff/pending`).
-- RTL freeze, which follows the top's first pass to GDS.
+- `make signoff` from a clean checkout has not been run.
