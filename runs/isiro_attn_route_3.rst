@@ -150,3 +150,67 @@ violation), DRC, LVS against the database, parasitics, corners, SDC,
 exceptions (18, with reasons), crossings, levels, design, bench (16.00
 busy pairs per 8 cycles) and coverage (100% of lines and branches). Mutants
 (25 of 30) and size stay open as before.
+
+Repair stage on the routed database
+-----------------------------------
+
+``make top-eco`` copies the routed database with its extracted parasitics
+into a flow variant of its own (``eco``), and there joins input-less clones
+to their original's input net, repairs hold at the flow's 15 ps margin with
+the routed parasitics, legalizes only the new and resized cells, removes the
+wires of every net whose pins changed or moved, and routes again,
+incrementally in global routing and then in detail. Its first run on run 8,
+with setup repair left out (``ECO_SETUP_ITERATIONS = 0``):
+
+.. code-block:: text
+
+   worst slack max -105.8
+   worst slack min -121.1
+   [INFO FLW-0791] eco: clone_1_tile_clock_root/A joined to clock_trunk_8_net
+   [INFO RSZ-0046] Found 4339 endpoints with hold violations.
+       final |       1 |       0 |            0 |    +0.2% |  15.001 |   0.000 | u_stream_in/...half_data[183]$_DFF_P_/SI
+   [INFO FLW-0790] eco: 2651 cells added, wires of 5287 nets removed
+       Completing 30% with 4809 violations.
+   [ERROR DRT-1231] Pin u_reg_file/g_offset\[18\].entry\[13\]$_DFF_P_/SE does not have access point
+
+Hold repair took the flow's worst hold slack from -121.1 ps to +15.0 ps with
+2,651 cells (the resizer's own count of 0 buffers in its table is wrong).
+Detailed routing then stopped after 10 minutes and 42 GB on a scan enable
+pin of a flip-flop that the stage had not touched, beside a new hold buffer.
+The stage had written no database before routing, so the repair is lost
+with the run. The stage now writes ``6_0_eco_placed.odb`` before detailed
+routing, and also removes and re-marks for global routing the wires of every
+cell within 2 um of a changed one. A test of that version on the routed tile
+(``HOLD_SLACK_MARGIN = 8``: 2 cells added, 389 cells beside them, 549 nets
+routed again) is recorded below; the repaired top itself has not been
+routed.
+
+Project checks on the routed top
+--------------------------------
+
+The scan shift simulation (``make scan-sim TOP_VARIANT=base``) passes the
+tile's 8 chains and stops on the top, whose chains it cannot trace:
+
+.. code-block:: text
+
+   isiro_attn: ERROR: isiro_attn: clock path through clone_1_tile_clock_root is open
+   SCAN FAIL: isiro_attn did not run
+
+Flat timing (``make flat-timing``) first stopped on a command that this
+OpenSTA lacks (``suppress_message``), then on 18 cells named ``u_tile_*``
+where 16 copies were expected (tile port buffers of the top share the
+prefix), and then found every net of every tile copy unannotated, because
+the script set OpenSTA's path divider to the parasitics file's own before
+reading it, so that names holding a slash no longer matched. All three are
+fixed. It now fails on the base database before any slack is read:
+
+.. code-block:: text
+
+   FLAT FAIL func SS setup: 10264 nets without parasitics
+
+The unannotated drivers are the tiles' and the top's dummy clock loads
+(``clkload*``, with no fanout), the tiles' output port buffers, whose nets
+cross the tile edge and are named by the top, and the two unread address
+bits. The check counts every driver, loaded or not, and the boundary nets
+of the tile copies are not yet joined to the top's parasitics. Flat timing
+therefore stays open.

@@ -91,15 +91,60 @@ foreach inst [$block getInsts] {
 foreach net $rejoined {
   dict set touched [$net getName] $net
 }
+
+# nets of the new cells' neighbours
+# The first routing of run 8's repair stopped with DRT-1231 (no access point)
+# on a scan enable pin of an unchanged flip-flop beside a new hold buffer,
+# whose old wires blocked the new access. Cells within a bin of a changed
+# cell have their wires routed again too.
+set bin [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin - 1}]} {$x <= [$box xMax] / $bin + 1} {incr x} {
+    for {set y [expr {[$box yMin] / $bin - 1}]} {$y <= [$box yMax] / $bin + 1} {incr y} {
+      dict set changed $x,$y 1
+    }
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {![string match CORE* [[$inst getMaster] getType]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![dict exists $changed [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]]} {
+    continue
+  }
+  incr neighbours
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+# A pin taken off and put back marks the net for incremental global routing,
+# which gives it new guides.
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
 }
-utl::info FLW 790 "eco: $added cells added, wires of [dict size $touched] nets removed"
+utl::info FLW 790 "eco: $added cells added, $neighbours cells beside changed ones, wires of [dict size $touched] nets removed"
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect

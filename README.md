@@ -156,10 +156,14 @@ Open:
 - Eight tiles without a clock in run 8's routed database. Setup repair after
   the tree cloned the tiles' clock root and left the clone's input
   unconnected, which sign-off's structure, constraint, equivalence and
-  gate-level checks all report. The tree hook now keeps the root from
-  repair, and the repair stage on the routed database (`make top-eco`)
-  joins the clone to the trunk and repairs hold; its database is not yet
-  signed off.
+  gate-level checks all report, as does the scan shift simulation. The
+  tree hook now keeps the root from repair, and the repair stage on the
+  routed database (`make top-eco`) joins the clone to the trunk and repairs
+  hold. Its first run took hold from -121.1 ps to +15.0 ps in the flow's
+  view (2,651 cells), and its detailed routing then stopped on a pin
+  without an access point (DRT-1231) beside a new buffer. The stage now
+  writes its database before routing and routes again the nets of cells
+  beside changed ones; the repaired top is not yet routed.
 - The top's timing at sign-off on run 8: setup -277 ps at SS on 429
   endpoints (scan ports timed at 1 GHz in functional mode, and the row
   finisher) and hold -121 ps at SS and -86 ps at FF (343 ps of skew between
@@ -167,9 +171,12 @@ Open:
   SS, the worst on the reset synchronizers' tie nets (1.73 ns), whose fix in
   the band clean-up was not in this run. Port skew 99 ps on 7 of 531
   scratchpad input registers.
-- The top's power, IR drop and gate-level bench, which need the repaired
-  database, and flat timing across both levels, the scan simulation and the
-  gate-level latency check on it.
+- The top's power, IR drop, gate-level bench and latency check, and its
+  scan simulation, which need the repaired database.
+- Flat timing across both levels: on the base database the script fails on
+  10,264 drivers without parasitics (dummy clock loads without fanout, and
+  the tiles' output port buffers whose nets cross the tile edge) before any
+  slack is read.
 - Equivalence of the tiles' scan inputs, which the flow stitches after
   placement and the sign-off configuration does not yet name as inserted.
 - The top's size: 137,609 cells after synthesis against the limit of 51,000. The row
