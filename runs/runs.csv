@@ -32,3 +32,4 @@ isiro_attn_cts_8,isiro_attn,clock tree with repair,-47.3,-10110.4,-114.1,,,
 isiro_attn_grt_8,isiro_attn,global route,-94.8,-12497.0,-120.8,0,,
 isiro_attn_route_8,isiro_attn,detailed route first pass (66440 violations; stopped),,,,0,,
 isiro_attn_final_8,isiro_attn,GDS (SIGNOFF FAIL: tiles 8 to 15 without a clock),-277.0,-9473.0,-121.1,0,0,22534.0
+isiro_attn_eco_8,isiro_attn,repair on the routed database (stopped: DRT-1231 in detailed route),,,15.0,,,
