@@ -182,8 +182,17 @@ with the run. The stage now writes ``6_0_eco_placed.odb`` before detailed
 routing, and also removes and re-marks for global routing the wires of every
 cell within 2 um of a changed one. A test of that version on the routed tile
 (``HOLD_SLACK_MARGIN = 8``: 2 cells added, 389 cells beside them, 549 nets
-routed again) is recorded below; the repaired top itself has not been
-routed.
+routed again) stopped the same way in its third routing iteration, after
+1,075 and then 428 violations, on a flip-flop's data pin:
+
+.. code-block:: text
+
+   [INFO FLW-0790] eco: 2 cells added, 389 cells beside changed ones, wires of 549 nets removed
+   [ERROR DRT-1231] Pin u_bias_lookup/time_table\[11\]\[11\]$_DFF_P_/D does not have access point
+
+Routing the neighbours' nets again is therefore not enough, and removing
+every signal wire while keeping the guides is the next thing to try. The
+repaired top itself has not been routed.
 
 Project checks on the routed top
 --------------------------------

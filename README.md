@@ -163,7 +163,8 @@ Open:
   view (2,651 cells), and its detailed routing then stopped on a pin
   without an access point (DRT-1231) beside a new buffer. The stage now
   writes its database before routing and routes again the nets of cells
-  beside changed ones; the repaired top is not yet routed.
+  beside changed ones, which did not prevent DRT-1231 in a test on the
+  routed tile; the repaired top is not yet routed.
 - The top's timing at sign-off on run 8: setup -277 ps at SS on 429
   endpoints (scan ports timed at 1 GHz in functional mode, and the row
   finisher) and hold -121 ps at SS and -86 ps at FF (343 ps of skew between
