@@ -96,7 +96,8 @@ foreach net $rejoined {
 # The first routing of run 8's repair stopped with DRT-1231 (no access point)
 # on a scan enable pin of an unchanged flip-flop beside a new hold buffer,
 # whose old wires blocked the new access. Cells within a bin of a changed
-# cell have their wires routed again too.
+# cell have their wires routed again too, which alone did not prevent it in
+# a test on the routed tile.
 set bin [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
 set changed [dict create]
 foreach inst [$block getInsts] {
