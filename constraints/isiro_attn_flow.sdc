@@ -16,18 +16,6 @@ set_multicycle_path 10 -setup -from [get_clocks tester]
 # hold stays at the launching edge
 set_multicycle_path 9 -hold -from [get_clocks tester]
 
-# scan ports
-# Sign-off times the scan ports only in the shift mode, at 10 ns. With scan
-# enable free, the flow would time them at the core clock, across up to
-# 1,100 um of band from the west edge to the tiles that start the chains, so
-# they get the shift period here and keep their hold check.
-set_multicycle_path 10 -setup -from [get_ports scan_in*]
-# hold stays at the launching edge
-set_multicycle_path 9 -hold -from [get_ports scan_in*]
-set_multicycle_path 10 -setup -to [get_ports scan_out*]
-# hold stays at the launching edge
-set_multicycle_path 9 -hold -to [get_ports scan_out*]
-
 # slew on the tiles' pins
 # The tile's views carry no slew limit, so nets that end on tile pins alone,
 # such as scan_in_7_chain over 425 um of band, were left unbuffered with a

@@ -60,6 +60,14 @@ set_input_delay {*}$bus -max 4000 [get_ports {scan_in[15]}]
 set_input_delay {*}$bus -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$bus -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$bus -min 0 [get_ports {scan_out[15]}]
+# Scan enable is held low in this mode, so scan_in reaches only SI pins that
+# the scan multiplexers deselect, and no register's next state depends on it
+# (equivalence with scan_en = 0 against the netlist before scan). scan_out is
+# defined only in shift mode, where it is timed at 10 ns. Setup is not checked
+# on either here, and hold stays.
+set_false_path -setup -from [get_ports scan_in*]
+# see above
+set_false_path -setup -to [get_ports scan_out*]
 
 # resets
 # rst_n is asserted asynchronously and released through reset_sync, so its

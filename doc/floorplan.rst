@@ -113,6 +113,16 @@ from the column to the 16 tile pins along the band, and a tree of the column's
 own, behind a delay that stands for the tile's insertion. The flow's stock
 tree builder does not give this structure (``runs/isiro_attn_route_1.rst``).
 
+The tree builder balances each clock gate's own tree against the free
+registers only roughly. In run 8 the row finisher's registers behind
+``gclk[8]`` and its nested gates were clocked about 100 ps before the column's
+median at SS, and hold repair left -114 ps on paths that were also short of
+setup. Once the tree is built, every gate whose registers are early by more
+than half a buffer delay gets a chain of buffers ahead of its clock pin,
+outermost gates first, which brings its registers to the column's upper
+quartile. Late groups are left as they are, and the upper quartile rather
+than the median keeps them within the port skew limit of the mean.
+
 Tile budgets
 ------------
 

@@ -414,3 +414,8 @@ Every flip-flop but the reset synchronizers is a scan flip-flop. In shift mode
 stays in one clock domain. Each tile has 8 chains and the top threads them,
 with its own flip-flops, into 16 chains on ``scan_in`` and ``scan_out``.
 Clock gates are ICG cells whose test enable is driven by ``scan_en``.
+
+The scan ports carry data only in shift mode. In functional mode ``scan_en`` is
+low, so ``scan_in`` reaches only SI pins that the scan multiplexers deselect,
+and ``scan_out`` must not be sampled. Setup is therefore checked on them in
+shift mode only, and hold in both modes.

@@ -17,10 +17,10 @@ name = "shift"
 sdc = ["constraints/isiro_attn_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by the flow after placement"
+reason = "scan chains, and the tiles' scan inputs that they thread, are stitched by the flow after placement; the tiles' own equivalence shows that their scan inputs reach no register with scan_en low"
 
 [vars]
 # the routed database, or its repaired copy (-D variant=eco); an earlier

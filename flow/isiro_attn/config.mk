@@ -47,6 +47,10 @@ export TNS_END_PERCENT = 10
 # had been built, which left 700 ps paths. The top is legalized only.
 export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/isiro_attn/detail_place.tcl
+# Routed slews at the slow corner came out up to a third above the placement
+# estimate in run 8 (430 ps on register-file inputs against 320), so repair
+# aims below the limit.
+export SLEW_MARGIN = 30
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/isiro_attn/final_rc.tcl
