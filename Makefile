@@ -6,8 +6,9 @@ CELL_LEFS = $(LEF)/asap7_tech_1x_201209.lef $(LEF)/asap7sc7p5t_28_L_1x_220121a.l
             $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 TILE_RESULTS = build/attn_tile/results/asap7/attn_tile/base
 TOP_RESULTS = build/isiro_attn/results/asap7/isiro_attn/base
-# the top's final database is the repaired copy that top-eco writes
-TOP_VARIANT ?= eco
+# the top's final database; eco is the repaired copy that top-eco writes,
+# which is left out until its detailed routing completes
+TOP_VARIANT ?= base
 TOP_FINAL = build/isiro_attn/results/asap7/isiro_attn/$(TOP_VARIANT)
 
 # Each level runs at a fixed thread count, so that its runs repeat exactly.
@@ -191,11 +192,20 @@ FLAT = FLAT_TILE_OUT=$(SIGNOFF_OUT)/attn_tile FLAT_TOP_OUT=$(SIGNOFF_OUT)/isiro_
 flat-timing:
 	mkdir -p build/flat
 	status=0; \
+	for corner in SS FF; do \
+	  rm -f build/flat/$$corner.spef; \
+	  $(PYTHON) scripts/flat_spef.py \
+	    --tile-netlist $(SIGNOFF_OUT)/attn_tile/layout/final.v \
+	    --tile-spef $(SIGNOFF_OUT)/attn_tile/parasitics/$$corner.spef \
+	    --top-netlist $(SIGNOFF_OUT)/isiro_attn/layout/final.v \
+	    --top-spef $(SIGNOFF_OUT)/isiro_attn/parasitics/$$corner.spef \
+	    --output build/flat/$$corner.spef || status=1; \
+	done; \
 	for run in "func SS setup" "func FF hold" "shift SS setup" "shift FF hold"; do \
 	  set -- $$run; \
 	  if [ $$2 = SS ]; then libs="$(SS_LIBS)"; else libs="$(FF_LIBS)"; fi; \
 	  $(FLAT) FLAT_MODE=$$1 FLAT_CORNER=$$2 FLAT_CHECK=$$3 FLAT_LIBS="$$libs" \
-	    FLAT_REPORT=build/flat/$$1_$$2_$$3.rpt \
+	    FLAT_SPEF=build/flat/$$2.spef FLAT_REPORT=build/flat/$$1_$$2_$$3.rpt \
 	    sta -no_init -exit scripts/flat_timing.tcl > build/flat/$$1_$$2_$$3.log 2>&1; \
 	  result=$$?; \
 	  grep -h '^flat:\|^FLAT' build/flat/$$1_$$2_$$3.log; \
@@ -222,7 +232,7 @@ scan-sim:
 
 signoff:
 	$(MAKE) tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-abstract
-	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-finish top-eco
+	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-finish $(if $(filter eco,$(TOP_VARIANT)),top-eco)
 	status=0; \
 	signoff run signoff/attn_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/isiro_attn.toml -j $(SIGNOFF_JOBS) -D variant=$(TOP_VARIANT) || status=1; \
