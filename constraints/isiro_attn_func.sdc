@@ -64,10 +64,14 @@ set_output_delay {*}$bus -min 0 [get_ports {scan_out[15]}]
 # the scan multiplexers deselect, and no register's next state depends on it
 # (equivalence with scan_en = 0 against the netlist before scan). scan_out is
 # defined only in shift mode, where it is timed at 10 ns. Setup is not checked
-# on either here, and hold stays.
-set_false_path -setup -from [get_ports scan_in*]
-# see above
-set_false_path -setup -to [get_ports scan_out*]
+# on either here, and hold stays. The chains are stitched after placement, so
+# a netlist without them gets neither exception.
+if {[llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}]]]} {
+  # scan_in feeds only deselected scan inputs in this mode
+  set_false_path -setup -from [get_ports scan_in*]
+  # scan_out is sampled only in shift mode
+  set_false_path -setup -to [get_ports scan_out*]
+}
 
 # resets
 # rst_n is asserted asynchronously and released through reset_sync, so its
