@@ -77,4 +77,8 @@ export POST_CTS_REPAIR_DESIGN = 1
 export POST_CTS_SETUP_ITERATIONS = 300
 
 # repair on the routed database (make top-eco)
+# Hold repair is left out until the stage's detailed routing completes with
+# new cells: after 2,651 hold buffers on run 8 it stopped on DRT-1231. The
+# stage then only joins input-less clones to their original's net.
 export ECO_SETUP_ITERATIONS = 0
+export ECO_HOLD_REPAIR = 0

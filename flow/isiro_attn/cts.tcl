@@ -211,8 +211,11 @@ utl::info FLW 772 [format "clock: tiles at %.1f ps, insertion %.1f ps, column at
 utl::info FLW 773 [format "clock: tiles at %.1f ps, column at %.1f ps after the delay" [tile_latency] [mean_clock_arrival clk slow]]
 
 # trunk and tile root as built
-# Setup repair after the tree of run 8 cloned the tiles' clock root and left
-# the clone's input unconnected.
+# Setup repair after the tree of runs 8 and 9 cloned the tiles' clock root
+# and left the clone's input unconnected, so half the tiles had no clock.
+# In run 9 the root was dont_touch, which the clone move ignored, so repair
+# after the tree clones no gate at all.
 set_dont_touch [get_cells -quiet {tile_clock_root clock_trunk_* clock_delay_* clock_gate_delay_*}]
+set ::env(SKIP_GATE_CLONING) 1
 
 source $::env(FLOW_DIR)/cts.tcl

@@ -49,9 +49,11 @@ report_worst_slack -min -digits 1
 
 # timing repair
 if {$::env(ECO_SETUP_ITERATIONS) > 0} {
-  repair_timing -setup -max_iterations $::env(ECO_SETUP_ITERATIONS) -skip_pin_swap
+  repair_timing -setup -max_iterations $::env(ECO_SETUP_ITERATIONS) -skip_pin_swap -skip_gate_cloning
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+if {$::env(ECO_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
 
 # only new and resized cells move
 # Detailed placement otherwise shifts neighbours of every new buffer, and
