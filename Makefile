@@ -6,8 +6,9 @@ CELL_LEFS = $(LEF)/asap7_tech_1x_201209.lef $(LEF)/asap7sc7p5t_28_L_1x_220121a.l
             $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 TILE_RESULTS = build/attn_tile/results/asap7/attn_tile/base
 TOP_RESULTS = build/isiro_attn/results/asap7/isiro_attn/base
-# the top's final database is the repaired copy that top-eco writes
-TOP_VARIANT ?= eco
+# the top's final database; eco is the repaired copy that top-eco writes,
+# which is left out until its detailed routing completes
+TOP_VARIANT ?= base
 TOP_FINAL = build/isiro_attn/results/asap7/isiro_attn/$(TOP_VARIANT)
 
 # Each level runs at a fixed thread count, so that its runs repeat exactly.
@@ -231,7 +232,7 @@ scan-sim:
 
 signoff:
 	$(MAKE) tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-abstract
-	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-finish top-eco
+	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-finish $(if $(filter eco,$(TOP_VARIANT)),top-eco)
 	status=0; \
 	signoff run signoff/attn_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/isiro_attn.toml -j $(SIGNOFF_JOBS) -D variant=$(TOP_VARIANT) || status=1; \
