@@ -33,3 +33,6 @@ isiro_attn_grt_8,isiro_attn,global route,-94.8,-12497.0,-120.8,0,,
 isiro_attn_route_8,isiro_attn,detailed route first pass (66440 violations; stopped),,,,0,,
 isiro_attn_final_8,isiro_attn,GDS (SIGNOFF FAIL: tiles 8 to 15 without a clock),-277.0,-9473.0,-121.1,0,0,22534.0
 isiro_attn_eco_8,isiro_attn,repair on the routed database (stopped: DRT-1231 in detailed route),,,15.0,,,
+isiro_attn_place_9,isiro_attn,placement,-27.4,-2033.2,-57.2,0,,20983.8
+isiro_attn_cts_9,isiro_attn,clock tree with gate balancing and repair,-71.4,,-25.0,,,
+isiro_attn_grt_9,isiro_attn,global route,-119.3,-46477.4,-17.8,0,,

@@ -56,6 +56,14 @@ scheme = "qualified"
 from = ["u_apb_bridge.read_data", "u_apb_bridge.read_err"]
 reason = "loaded by the core while ack is low, and taken into apb_prdata and apb_pslverr only once the synchronized ack is high"
 
+# scan inputs
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile_*.scan_in"]
+modes = ["func"]
+reason = "in functional mode scan_en is low, so the tiles' scan inputs reach only deselected scan multiplexers; scan_in is timed in shift mode at 10 ns"
+
 # resets
 [[crossing]]
 scheme = "reset"

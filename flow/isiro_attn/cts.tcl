@@ -5,6 +5,20 @@ set tile_root [$block findInst tile_clock_root]
 # the tiles' tree joins the trunk
 delete_clock [get_clocks tile_tree]
 [$tile_root findITerm A] connect $trunk_end
+
+# every cell input has a net after the tree
+# The tree builder of runs 8 and 9 split the tiles' clock net, driving tiles
+# 8 to 15 from a copy of the root whose input it left unconnected.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      utl::error FLW 777 "clock: [$inst getName]/[[$iterm getMTerm] getName] has no net after the tree"
+    }
+  }
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -211,11 +225,6 @@ utl::info FLW 772 [format "clock: tiles at %.1f ps, insertion %.1f ps, column at
 utl::info FLW 773 [format "clock: tiles at %.1f ps, column at %.1f ps after the delay" [tile_latency] [mean_clock_arrival clk slow]]
 
 # trunk and tile root as built
-# Setup repair after the tree of runs 8 and 9 cloned the tiles' clock root
-# and left the clone's input unconnected, so half the tiles had no clock.
-# In run 9 the root was dont_touch, which the clone move ignored, so repair
-# after the tree clones no gate at all.
 set_dont_touch [get_cells -quiet {tile_clock_root clock_trunk_* clock_delay_* clock_gate_delay_*}]
-set ::env(SKIP_GATE_CLONING) 1
 
 source $::env(FLOW_DIR)/cts.tcl

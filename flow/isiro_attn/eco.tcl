@@ -24,9 +24,9 @@ remove_fillers
 global_route -start_incremental
 
 # clones left without an input
-# Setup repair after the tree of run 8 cloned the tiles' clock root and left
-# the clone's input unconnected, so two of its tile pins and two slew buffers
-# had no clock. The clone takes its original's input net.
+# The tree builder of runs 8 and 9 split the tiles' clock net, driving half
+# of the tiles from a copy of the root whose input it left unconnected. The
+# copy takes its original's input net.
 set rejoined {}
 foreach inst [$block getInsts] {
   if {![regexp {^clone_\d+_(.+)$} [$inst getName] -> original_name]} {

@@ -18,42 +18,45 @@ The picture is the routed tile at its outline of 58.752 x 141.21 um (run
 The tile `attn_tile` is **signed off**: `signoff run` gives SIGNOFF PASS on
 run `attn_tile_route_3` (commit c3bdb81), and again, with the same figures, on
 its rebuild `attn_tile_route_4` (commit 49bc678). The top `isiro_attn` is
-**not signed off**. Run 8 is routed without violations and streamed to GDS,
-and its full `signoff` run (`isiro_attn_final_8`, commit d3111a6) ends in
-SIGNOFF FAIL: 17 checks pass, DRC and LVS among them, and its misses stand
-in `signoff/pending`. The worst of them, eight tiles without a clock, is
-mended by the repair stage on the routed database (`make top-eco`), whose
-database has not yet had a full run (see Status).
+**not signed off**. Its latest build, run 9 (flow of commit f602b75), is
+routed without violations and streamed to GDS, and its full `signoff` run
+(`isiro_attn_final_9`) ends in SIGNOFF FAIL with its misses in
+`signoff/pending`. Hold and slew are close to met there, but, as in run 8,
+the tree builder left tiles 8 to 15 without a clock, which the flow now
+stops on (see Status).
 
 ## Targets and results
 
 Tile figures come from the sign-off run of `attn_tile_route_3` (flow of
 commit 6d3f054, RTL and views as committed in c3bdb81), repeated exactly by
-`attn_tile_route_4`. Top figures come from run 8 (`isiro_attn_place_8`, its clock tree and its
-global route, commit 3072919), with the flow's own estimates of parasitics
-from placement and from global routing, and from the sign-off run on its
-routed database (`isiro_attn_final_8`, finish of commit d3111a6). Bench, coverage and mutant figures of the top come from CI
-and from `signoff run --only mutants` on commit 49bc678.
+`attn_tile_route_4`. Top figures come from run 9 (flow of commit f602b75 on
+the RTL of the freeze): the flow's own estimates after placement, after the
+tree and at global route, and the sign-off run on its routed database
+(`isiro_attn_final_9`, configuration of commit b7d25db), in which tiles 8 to
+15 have no clock and are missing from the timing figures. Run 8's figures
+are in `runs/isiro_attn_route_3.rst`. Bench, coverage and mutant figures of
+the top come from CI and from the same sign-off run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | tile routed: +12.0 ps | `attn_tile_route_3`, `attn_tile_route_4` |
-| | | top placed, ideal clocks: -31.1 ps (open) | `isiro_attn_place_8` |
-| | | top after its tree and repair: -47.3 ps, 83 endpoints (open) | run 8, `runs/isiro_attn_route_2.rst` |
-| | | top at global route: -94.8 ps, 519 endpoints (open) | run 8 |
-| | | top routed, sign-off: -277 ps, 429 endpoints, scan ports and row finisher (open) | `isiro_attn_final_8` |
+| | | top placed, ideal clocks: -27.4 ps (open) | `isiro_attn_place_9` |
+| | | top after its tree and repair: -71.4 ps (open) | `isiro_attn_cts_9` |
+| | | top at global route: -119.3 ps (open) | `isiro_attn_grt_9` |
+| | | top routed, sign-off: -118.5 ps at SS on 922 endpoints, row finisher (open); +92.7 ps at TT, +184.8 ps at FF | `isiro_attn_final_9` |
+| | | flat, both levels: -118.5 ps at SS (open) | `make flat-timing` on `isiro_attn_final_9` |
 | hold at FF, 8 ps | met | tile routed: +3.8 ps | `attn_tile_route_3` |
-| | | top after its tree and repair: -114.1 ps; at global route -120.8 ps, 417 endpoints (open) | run 8 |
-| | | top routed, sign-off: -86 ps at FF, 448 endpoints; -121 ps at SS (open) | `isiro_attn_final_8` |
-| shift mode, 100 MHz | met | tile routed: setup +5.56 ns, hold +3.8 ps; top routed: setup -0.3 ps, hold -121 ps at SS (open) | `attn_tile_route_3`, `isiro_attn_final_8` |
+| | | top after its tree and repair: -25.0 ps (open) | `isiro_attn_cts_9` |
+| | | top routed, sign-off: -24.6 ps at FF on 192 endpoints, -17.8 ps at SS (open) | `isiro_attn_final_9` |
+| shift mode, 100 MHz | met | tile routed: setup +5.56 ns, hold +3.8 ps; top routed: setup +25.7 ps at SS, hold as in functional mode (open) | `attn_tile_route_3`, `isiro_attn_final_9` |
 | throughput, every tile busy | 16 query-key pairs per 8 cycles | 16.00 (`busy_pairs_per_8_cycles`), 19,600 cycles | top bench, `+test=workload` |
 | tile size | about 28,000 cells | 34,174 cells after synthesis (`BIAS_DEPTH` = 16), 41,098 placed | `attn_tile_route_3` |
 | top size | about 17,000 cells | 137,609 cells after synthesis, 150,211 placed (open) | `isiro_attn_final_8` |
-| SLVT share | at most 25% per level | tile 0.1%, top 2.5% | `scripts/check_floorplan.py` |
+| SLVT share | at most 25% per level | tile 0.1%, top 2.7% | `scripts/check_floorplan.py` on `attn_tile_route_3` and run 9 |
 | mutants caught | 26 of 30, 14 of 20 in control | tile 28 of 30 and 17 of 20; top 25 of 30 (open) and 14 of 20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | tile 98.8% and 98.8%, top 100% and 100% | `signoff --only coverage` |
 | starting utilization | 58% | tile 57.9%, column 57.6% | `attn_tile_synth_2`, `isiro_attn_synth_3` |
-| utilization after placement | | tile 66.4%, column 60.1% | `attn_tile_route_3`, `isiro_attn_place_8` |
+| utilization after placement | | tile 66.4%, column 60.1% | `attn_tile_route_3`, `isiro_attn_place_9` |
 | routing | clean | tile: 0 router and 0 DRC violations; top: 0 router violations, 0 DRC violations in 388 sampled windows, LVS clean | `attn_tile_route_3`, `isiro_attn_final_8` |
 | outline | strip of about 8:1 | 1,203.174 x 150.12 um, 8.01:1; die 180,620 um2, core 179,906 um2 | `isiro_attn_final_8` |
 | channels between tiles | at most 10 um | 1.728 um | floorplan |
@@ -90,13 +93,13 @@ their own:
 
 | target | check |
 | --- | --- |
-| `flat-timing` | setup at SS and hold at FF in both modes, in OpenSTA on both levels' final netlists with each tile copy's parasitics (`scripts/flat_timing.tcl`) |
+| `flat-timing` | setup at SS and hold at FF in both modes, in OpenSTA on both levels' final netlists and one SPEF in which every net across a tile edge is joined from its pieces (`scripts/flat_spef.py`, `scripts/flat_timing.tcl`) |
 | `scan-sim` | a pattern shifted through every scan chain of both levels (`scripts/scan_sim.py`) |
 | `reset-sim` | no control output unknown after reset, in Icarus (`scripts/reset_sim.sh`) |
 | `check-floorplan` | utilization, SLVT share, pin sides, tile orientation, channels, outline ratio, chains and routing layers (`scripts/check_floorplan.py`) |
 
 Each of them was seen to fail on a bad input: flat timing on a missing
-netlist, the scan simulation on a cut chain, the reset simulation on a stream
+netlist and on a SPEF with one boundary net taken out, the scan simulation on a cut chain, the reset simulation on a stream
 output left without reset, and the floorplan check on logic left in the band
 and on a tile with 34% SLVT cells.
 
@@ -133,53 +136,51 @@ Closed:
   LVS against the database, equivalence, the gate-level bench, power and IR
   drop. Its timing views for the top are written from the routed database,
   one corner a session.
-- The top's floorplan and placement: the floorplan check passes on run 8
-  (column 60.1%, SLVT 2.5%, no logic outside the column), placement without
-  global-route overflow, crossings and structure checked on an earlier
-  placed top.
+- The top's floorplan and placement: the floorplan check passes on run 9
+  (column 60.1%, SLVT 2.7%, no logic outside the column, 16 chains),
+  placement without global-route overflow.
 - The top's clock tree as the floorplan describes it: a trunk along the band,
-  the tiles on a tree of their own, the column 368 ps after the tile pins
-  against the tile's 402 ps of insertion (run 8).
+  the tiles on a tree of their own and the column behind them by the tile's
+  insertion. Since run 9 each column clock gate whose registers are early
+  gets a delay chain ahead of it, which brought the column's registers from
+  841 to 1,027 ps into 955 to 1,027 ps at SS and cut the hold buffers after
+  the tree from 5,841 to 386 (`runs/isiro_attn_route_4.rst`).
 - The scan shift simulation passes on all 8 chains of the routed tile and
   all 16 of an earlier placed top, and fails on a cut chain.
-- The top's first pass to GDS: run 8 routed in detail without violations
-  (19 iterations, 1 h 59 min, 45.6 GB at 8 threads), the tile GDS merged,
-  and a full `signoff` run on it (`isiro_attn_final_8`, 76 min): placement,
-  grid, routing, DRC in 388 sampled windows, LVS against the database,
-  crossings, macros, parasitics, corners, SDC, exceptions, levels, bench and
-  coverage pass (`runs/isiro_attn_route_3.rst`).
+- The top's first passes to GDS: runs 8 and 9 routed in detail without
+  violations (run 9: 21 iterations, 1 h 49 min, 47.3 GB at 8 threads), the
+  tile GDS merged, and a full `signoff` run on each. On run 9
+  (`isiro_attn_final_9`) placement, grid, routing, LVS against the
+  database, macros, parasitics, corners, SDC, exceptions, bench, coverage
+  and port skew pass, and hold and slew are close to met.
+- Flat timing across both levels runs on one SPEF in which every net across
+  a tile edge is joined from its pieces, and fails on a missing one.
 - RTL freeze at commit 902e251, with the outlines of both levels
   (`doc/spec.rst`).
 
 Open:
 
-- Eight tiles without a clock in run 8's routed database. Setup repair after
-  the tree cloned the tiles' clock root and left the clone's input
-  unconnected, which sign-off's structure, constraint, equivalence and
-  gate-level checks all report, as does the scan shift simulation. The
-  tree hook now keeps the root from repair, and the repair stage on the
-  routed database (`make top-eco`) joins the clone to the trunk and repairs
-  hold. Its first run took hold from -121.1 ps to +15.0 ps in the flow's
-  view (2,651 cells), and its detailed routing then stopped on a pin
-  without an access point (DRT-1231) beside a new buffer. The stage now
-  writes its database before routing and routes again the nets of cells
-  beside changed ones, which did not prevent DRT-1231 in a test on the
-  routed tile; the repaired top is not yet routed.
-- The top's timing at sign-off on run 8: setup -277 ps at SS on 429
-  endpoints (scan ports timed at 1 GHz in functional mode, and the row
-  finisher) and hold -121 ps at SS and -86 ps at FF (343 ps of skew between
-  the row finisher's gated clock groups). Slew over 320 ps on 1,403 pins at
-  SS, the worst on the reset synchronizers' tie nets (1.73 ns), whose fix in
-  the band clean-up was not in this run. Port skew 99 ps on 7 of 531
-  scratchpad input registers.
+- Eight tiles without a clock in the routed databases of runs 8 and 9. The
+  tree builder splits the tiles' clock net of 16 pins and drives tiles 8 to
+  15 from a copy of the root whose input it leaves unconnected, which
+  sign-off's structure, constraint, equivalence, gate-level, power and IR
+  checks report, as does the scan shift simulation. It was first put down
+  to timing repair, and keeping the root from repair did not prevent it.
+  The tree hook now stops on any cell input left without a net after the
+  tree. The tiles need a tree built by the hook itself, balanced about the
+  column; a trial with one root for each side clocked the east tiles 244 ps
+  after the west ones.
+- The repair stage on the routed database (`make top-eco`): its detailed
+  routing stops on a pin without an access point (DRT-1231) even when a
+  single net is rerouted, so `make signoff` leaves it out.
+- The top's setup at SS on run 9: -118.5 ps on 922 endpoints, from
+  `norm_mean` of the row finisher through its fanout to four normalizers and
+  the first stage of their centering adders (about 970 ps of logic and wire).
+  With its clock gate no longer early, the path needs copies of `norm_mean`
+  or one more stage in the finisher. Hold -24.6 ps at FF (top alone) and
+  -56.6 ps flat, on the broadcast into tile 7; slew 332 ps on one pin.
 - The top's power, IR drop, gate-level bench and latency check, and its
-  scan simulation, which need the repaired database.
-- Flat timing across both levels: on the base database the script fails on
-  10,264 drivers without parasitics (dummy clock loads without fanout, and
-  the tiles' output port buffers whose nets cross the tile edge) before any
-  slack is read.
-- Equivalence of the tiles' scan inputs, which the flow stitches after
-  placement and the sign-off configuration does not yet name as inserted.
+  scan simulation, which need a database in which every tile is clocked.
 - The top's size: 137,609 cells after synthesis against the limit of 51,000. The row
   finisher, which must finish one FP32 layer-normalized row every 8 cycles to
   keep the tiles busy, takes about 96,000 of them. The specification's
