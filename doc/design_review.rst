@@ -123,8 +123,9 @@ fault. A row marked *open* is covered by a later stage and is not yet run.
      - ``scripts/scan_sim.py`` shifts every chain of both levels, and fails on
        a cut chain; shift-mode timing of the routed tile in ``signoff``
        (``attn_tile_route_1``). Shift timing of the routed top
-       (``isiro_attn_final_8``): setup met at TT and FF and -0.3 ps at SS,
-       hold -121 ps at SS from the row finisher's gated-clock skew, *open*.
+       (``isiro_attn_final_9``): setup met at every corner (+25.7 ps at SS),
+       hold -17.8 ps at SS and -24.6 ps at FF, *open*; the top's chains are
+       not yet shifted on a routed top whose tiles are all clocked.
    * - R12
      - A 50 x 106 um tile is 392.6 rows and 925.9 sites, and its mirrored
        pins land off the M5 and M7 tracks.

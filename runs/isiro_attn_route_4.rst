@@ -149,6 +149,63 @@ top run must have the machine to itself. Fill, the final report and the GDS
 merge with the tile's GDS took 12 minutes. The routed top is pictured in
 ``runs/isiro_attn_final.png``.
 
+Sign-off
+--------
+
+The full run on run 9's routed database (``signoff run
+signoff/isiro_attn.toml -j 10 --record -D variant=base``, configuration of
+commit b7d25db) took 73 min, nearly all of it in DRC (4,384 s), which runs
+beside the other checks. It ends in SIGNOFF FAIL with 16 checks passed: lock, design, bench,
+coverage, placement, grid, macros, routing, DRC (258 rules over the whole
+GDS), LVS against the database, parasitics, corners, SDC, exceptions, levels
+and goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 8 (``isiro_attn_final_8``)
+     - run 9 (``isiro_attn_final_9``)
+   * - setup, functional, SS / TT / FF
+     - -277 / -144 / -62 ps
+     - -118.5 / +92.7 / +184.8 ps
+   * - setup endpoints missing at SS
+     - 429
+     - 922
+   * - hold, functional, SS / TT / FF
+     - -121 / -99 / -86 ps
+     - -17.8 / -18.6 / -24.6 ps
+   * - setup, shift, SS
+     - -0.3 ps
+     - +25.7 ps
+   * - pins over the slew limit at SS
+     - 1,403
+     - 1
+   * - port skew at SS
+     - 99 ps (7 registers over 50 ps)
+     - 29 ps
+   * - cell area
+     - 22,534 um2
+     - 22,768 um2
+
+Two checks failed on configuration, and both were mended after the run:
+``crossings`` found the tiles' scan inputs without a crossing entry once the
+scan ports lost their functional-mode setup check (an entry of scheme
+``other`` for functional mode now names them, and ``--only crossings`` on
+the same database passes 8 of 8), and ``clocks`` asked for the pending row
+on port skew to be removed, since port skew now passes. The rest stand in
+``signoff/pending``: the unclocked tiles (structure, constrained,
+equivalence, gate-level bench, power, IR), setup on the row finisher, hold
+of up to -24.6 ps, slew on one net, the size and the mutants.
+
+The project's flat timing on this run (``make flat-timing``, one SPEF of
+6,508 joined boundary nets): setup -118.5 ps at SS in functional mode, the
+same path as the top alone, and hold -56.6 ps at FF from ``u_bcast_drive``
+into tile 7's broadcast port registers, 32 ps worse than the top read
+through the tile's timing view, and -52.4 ps at FF in shift mode on the
+same paths. Shift setup at SS passes (+851.4 ps). Tiles 8 to 15 have no
+clock here, so their paths are missing from these figures too.
+
 Tiles without a clock, again
 ----------------------------
 

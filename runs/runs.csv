@@ -36,3 +36,5 @@ isiro_attn_eco_8,isiro_attn,repair on the routed database (stopped: DRT-1231 in 
 isiro_attn_place_9,isiro_attn,placement,-27.4,-2033.2,-57.2,0,,20983.8
 isiro_attn_cts_9,isiro_attn,clock tree with gate balancing and repair,-71.4,,-25.0,,,
 isiro_attn_grt_9,isiro_attn,global route,-119.3,-46477.4,-17.8,0,,
+isiro_attn_final_9,isiro_attn,GDS (SIGNOFF FAIL: tiles 8 to 15 without a clock),-118.5,-33610.0,-24.6,0,0,22768.0
+isiro_attn_eco_9,isiro_attn,clock join on the routed database (stopped: DRT-1231 in detailed route),,,,,,

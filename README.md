@@ -51,18 +51,18 @@ the top come from CI and from the same sign-off run.
 | shift mode, 100 MHz | met | tile routed: setup +5.56 ns, hold +3.8 ps; top routed: setup +25.7 ps at SS, hold as in functional mode (open) | `attn_tile_route_3`, `isiro_attn_final_9` |
 | throughput, every tile busy | 16 query-key pairs per 8 cycles | 16.00 (`busy_pairs_per_8_cycles`), 19,600 cycles | top bench, `+test=workload` |
 | tile size | about 28,000 cells | 34,174 cells after synthesis (`BIAS_DEPTH` = 16), 41,098 placed | `attn_tile_route_3` |
-| top size | about 17,000 cells | 137,609 cells after synthesis, 150,211 placed (open) | `isiro_attn_final_8` |
+| top size | about 17,000 cells | 137,609 cells after synthesis (open) | `isiro_attn_final_9` |
 | SLVT share | at most 25% per level | tile 0.1%, top 2.7% | `scripts/check_floorplan.py` on `attn_tile_route_3` and run 9 |
 | mutants caught | 26 of 30, 14 of 20 in control | tile 28 of 30 and 17 of 20; top 25 of 30 (open) and 14 of 20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | tile 98.8% and 98.8%, top 100% and 100% | `signoff --only coverage` |
 | starting utilization | 58% | tile 57.9%, column 57.6% | `attn_tile_synth_2`, `isiro_attn_synth_3` |
 | utilization after placement | | tile 66.4%, column 60.1% | `attn_tile_route_3`, `isiro_attn_place_9` |
-| routing | clean | tile: 0 router and 0 DRC violations; top: 0 router violations, 0 DRC violations in 388 sampled windows, LVS clean | `attn_tile_route_3`, `isiro_attn_final_8` |
-| outline | strip of about 8:1 | 1,203.174 x 150.12 um, 8.01:1; die 180,620 um2, core 179,906 um2 | `isiro_attn_final_8` |
+| routing | clean | tile: 0 router and 0 DRC violations; top: 0 router violations, DRC clean (258 rules), LVS clean | `attn_tile_route_3`, `isiro_attn_final_9` |
+| outline | strip of about 8:1 | 1,203.174 x 150.12 um, 8.01:1; die 180,620 um2, core 179,906 um2 | `isiro_attn_final_9` |
 | channels between tiles | at most 10 um | 1.728 um | floorplan |
 | routing layers | tile M1-M6, top M1-M7 | set in the flow, held by the floorplan check | floorplan |
-| static IR drop | 3% in all (tile 1.0%, top 2.0%) | tile 0.188% from its pins; top not measured, since its workload failed on the final netlist (open) | `attn_tile_route_3`, `isiro_attn_final_8` |
-| power | | tile 10.51 mW at TT on its workload; top not measured (open) | `attn_tile_route_3`, `isiro_attn_final_8` |
+| static IR drop | 3% in all (tile 1.0%, top 2.0%) | tile 0.188% from its pins; top not measured, since its workload fails on the final netlist (open) | `attn_tile_route_3`, `isiro_attn_final_9` |
+| power | | tile 10.51 mW at TT on its workload; top not measured (open) | `attn_tile_route_3`, `isiro_attn_final_9` |
 
 ## Building and testing
 
@@ -99,9 +99,10 @@ their own:
 | `check-floorplan` | utilization, SLVT share, pin sides, tile orientation, channels, outline ratio, chains and routing layers (`scripts/check_floorplan.py`) |
 
 Each of them was seen to fail on a bad input: flat timing on a missing
-netlist and on a SPEF with one boundary net taken out, the scan simulation on a cut chain, the reset simulation on a stream
-output left without reset, and the floorplan check on logic left in the band
-and on a tile with 34% SLVT cells.
+netlist and on a SPEF with one boundary net taken out, the scan simulation
+on a cut chain, the reset simulation on a stream output left without reset,
+and the floorplan check on logic left in the band and on a tile with 34%
+SLVT cells.
 
 `build/` should be a link to a folder under `/var/cache`, so that clean runs
 begin empty. The tile runs at 6 threads and the top at 8 (`TILE_CORES`,
