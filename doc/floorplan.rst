@@ -113,6 +113,29 @@ from the column to the 16 tile pins along the band, and a tree of the column's
 own, behind a delay that stands for the tile's insertion. The flow's stock
 tree builder does not give this structure (``runs/isiro_attn_route_1.rst``).
 
+The tiles' tree is built by the flow's tree hook, not by the tree builder.
+Given the 16 tile pins as a clock of its own in runs 8 and 9, the tree
+builder split their net and drove tiles 8 to 15 from a copy of its root with
+no input. The hook builds a binary tree in one dimension instead: its root
+at the middle of the column, and below it a BUFx12f at the middle of each
+half, quarter and pair of tiles, two repeaters on each of the 359 um branches
+from the root to the halves, and one pair buffer for every two tile pins. The
+tile pins stand one tile pitch (60.48 um) apart at the middle of each tile's
+south edge, so every path from the root to a pin has the same buffers, wire
+lengths and loads. The tree lies in the band, six rows above the trunk, and
+stays unconnected while the tree builder builds the column's tree, which
+therefore neither sees nor changes it. On run 9's placement the 16 pins were
+reached within 3.3 ps of each other at SS after placement (701.1 to 704.4 ps
+from ``clk``). After the trees are built, the hook stops with FLW-0777 if any
+cell input is left without a net, and with FLW-0769 unless all 16 tile pins
+are clocked.
+
+The column delay is then a chain of BUFx8 on the side that is early. What a
+buffer adds depends on what it drives: one buffer ahead of the column's
+tree added 384 ps in run 8 and 89 ps on run 9's placement. So one buffer goes
+in first, and further ones at the delay that it took, leaving less than half
+a buffer's delay.
+
 The tree builder balances each clock gate's own tree against the free
 registers only roughly. In run 8 the row finisher's registers behind
 ``gclk[8]`` and its nested gates were clocked about 100 ps before the column's
@@ -122,6 +145,15 @@ than half a buffer delay gets a chain of buffers ahead of its clock pin,
 outermost gates first, which brings its registers to the column's upper
 quartile. Late groups are left as they are, and the upper quartile rather
 than the median keeps them within the port skew limit of the mean.
+
+Balancing moves a gate's registers later, and with them the paths that they
+launch. In run 9 the finisher's ``norm_mean`` registers, behind ``gclk[8]``
+and its six delay buffers, launched into the normalizers' first adder stage
+62 ps after its registers were clocked, and missed setup by 118.5 ps at SS.
+So for every delayed gate whose registers launch a path short of setup, the
+hook compares the worst setup slack of the paths that they launch and of the
+paths that they capture, and takes buffers off the gate's chain until the
+two are even or the chain is gone.
 
 Tile budgets
 ------------

@@ -2,13 +2,17 @@ set block [ord::get_db_block]
 set trunk_end [$block findNet $::clock_trunk_end]
 set tile_root [$block findInst tile_clock_root]
 
-# the tiles' tree joins the trunk
-delete_clock [get_clocks tile_tree]
+# the tiles' tree joins the trunk, with the spacing rule of the trunk's nets
 [$tile_root findITerm A] connect $trunk_end
+set rule [$trunk_end getNonDefaultRule]
+foreach name $::tile_tree_nets {
+  [$block findNet $name] setNonDefaultRule $rule
+}
 
 # every cell input has a net after the tree
-# The tree builder of runs 8 and 9 split the tiles' clock net, driving tiles
-# 8 to 15 from a copy of the root whose input it left unconnected.
+# The tree builder of runs 8 and 9, given the tiles' net as a clock of its
+# own, split it and drove tiles 8 to 15 from a copy of the root whose input
+# it left unconnected.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     continue
@@ -68,6 +72,7 @@ proc gate_latencies {} {
   array unset gate_above
   set block [ord::get_db_block]
   set found [dict create]
+  set ::gate_registers [dict create]
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
   dict for {pin corners} [dict get $latencies clk] {
     if {![dict exists $corners slow]} {
@@ -79,6 +84,7 @@ proc gate_latencies {} {
     # every gate above the register counts it
     while {1} {
       dict lappend found $gate $time
+      dict lappend ::gate_registers $gate $pin
       if {$gate eq ""} {
         break
       }
@@ -116,6 +122,7 @@ dict for {gate times} $groups {
   lappend order [list $depth $gate]
 }
 set added [dict create]
+set chain_of [dict create]
 set chains 0
 foreach entry [lsort -integer -index 0 $order] {
   set gate [lindex $entry 1]
@@ -148,6 +155,7 @@ foreach entry [lsort -integer -index 0 $order] {
   $clock_pin disconnect
   $clock_pin connect $net
   dict set added $gate [expr {$count * $gate_step}]
+  dict set chain_of $gate [list $chains $count]
   incr chains
   utl::info FLW 775 [format "clock: %s, %d registers at %.1f ps, %d delay buffers" $gate [llength $times] $mean $count]
 }
@@ -157,6 +165,61 @@ detailed_placement
 estimate_parasitics -placement
 set all_times [dict get [gate_latencies] ""]
 utl::info FLW 776 "clock: column registers at [spread $all_times] after $chains gate delay chains"
+
+# useful skew at the delayed gates
+# Balancing moves a gate's registers later, and with them the paths that
+# they launch. In run 9 the row finisher's norm_mean registers, behind
+# gclk[8] and its six delay buffers, launched into the normalizers' first
+# adder stage, clocked 62 ps earlier, and missed setup by 118.5 ps at the
+# slow corner. Where a delayed gate's registers launch a path short of setup
+# and capture with more slack, buffers come off its chain until the two
+# sides are even, or the chain is gone.
+proc worst_setup {args} {
+  set worst 1e9
+  foreach path [find_timing_paths {*}$args -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+set trimmed 0
+dict for {gate chain} $chain_of {
+  lassign $chain index count
+  set pins [dict get $::gate_registers $gate]
+  set cells {}
+  foreach pin $pins {
+    lappend cells [$pin instance]
+  }
+  set launch [worst_setup -from $pins]
+  if {$launch >= 0} {
+    continue
+  }
+  set capture [worst_setup -to $cells]
+  set remove [expr {min($count, int(ceil(-$launch / $gate_step)), int(floor(($capture - $launch) / (2 * $gate_step))))}]
+  if {$remove < 1} {
+    utl::info FLW 766 [format "clock: %s launches at %.1f ps and captures at %.1f ps of setup slack; chain kept" $gate $launch $capture]
+    continue
+  }
+  set clock_pin [[$block findInst $gate] findITerm CLK]
+  set keep [expr {$count - $remove}]
+  if {$keep > 0} {
+    set net [$block findNet clock_gate_delay_${index}_[expr {$keep - 1}]]
+  } else {
+    set net [[[$block findInst clock_gate_delay_${index}_0] findITerm A] getNet]
+  }
+  $clock_pin disconnect
+  for {set position $keep} {$position < $count} {incr position} {
+    set buffer [$block findInst clock_gate_delay_${index}_$position]
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  $clock_pin connect $net
+  estimate_parasitics -placement
+  incr trimmed $remove
+  utl::info FLW 767 [format "clock: %s launches at %.1f ps and captures at %.1f ps of setup slack; %d of %d delay buffers removed" \
+    $gate $launch $capture $remove $count]
+}
+utl::info FLW 765 "clock: $trimmed gate delay buffers removed for setup"
 
 # column delay
 # The tiles' registers are clocked their insertion after their pins, so the
@@ -170,10 +233,15 @@ proc tile_latency {} {
   foreach pin [get_pins u_tile_*/clk] {
     set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     if {[dict exists $found clk slow]} {
-      lappend times [dict get $found clk slow]
+      lappend times [sta::time_sta_ui [dict get $found clk slow]]
     }
   }
-  return [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  if {[llength $times] != 16} {
+    utl::error FLW 769 "clock: [llength $times] of 16 tile clock pins clocked"
+  }
+  set sorted [lsort -real $times]
+  utl::info FLW 768 [format "clock: tile pins at %.1f to %.1f ps" [lindex $sorted 0] [lindex $sorted end]]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 set handle [open [lindex $::env(SLOW_BLOCK_LIBS) 0]]
 set view [read $handle]
@@ -186,13 +254,6 @@ set column [mean_clock_arrival clk slow]
 set missing [expr {$tiles + $insertion - $column}]
 
 set chain_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-# A difference of less than two buffers is left as it is. In run 8 a single
-# buffer ahead of the column's tree, for 34 ps, moved the column 384 ps later
-# (978 to 1,362 ps), which was not yet read.
-set count [expr {int(round(abs($missing) / 24.0))}]
-if {$count < 2} {
-  set count 0
-}
 if {$missing > 0} {
   set moved {}
   foreach iterm [$trunk_end getITerms] {
@@ -203,28 +264,53 @@ if {$missing > 0} {
 } else {
   set moved [list [$tile_root findITerm A]]
 }
+set ::chain_net $trunk_end
+set ::chain_count 0
+proc extend_chain {count master moved x y} {
+  set block [ord::get_db_block]
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master clock_delay_$::chain_count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $::chain_net
+    set ::chain_net [odb::dbNet_create $block clock_delay_$::chain_count]
+    [$buffer findITerm Y] connect $::chain_net
+    incr ::chain_count
+  }
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $::chain_net
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+# The delay a buffer adds depends on what the chain drives: in run 8 a
+# single buffer ahead of the column's tree, for an assumed 34 ps, moved the
+# column 384 ps later, and in a trial on run 9's placement three buffers
+# moved it 128 ps. So one buffer goes in first, and the rest at the delay
+# that it took. A difference of less than half that is left as it is.
 lassign [$tile_root getLocation] x y
-set net $trunk_end
-for {set index 0} {$index < $count} {incr index} {
-  set buffer [odb::dbInst_create $block $chain_master clock_delay_$index]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  set net [odb::dbNet_create $block clock_delay_$index]
-  [$buffer findITerm Y] connect $net
+set each 0.0
+set rest 0
+if {abs($missing) > 20.0} {
+  extend_chain 1 $chain_master $moved $x $y
+  set now [expr {[tile_latency] + $insertion - [mean_clock_arrival clk slow]}]
+  set each [expr {abs($missing - $now)}]
+  if {$each > 1.0 && ($now > 0) == ($missing > 0)} {
+    set rest [expr {int(round(abs($now) / $each))}]
+  }
+  if {$rest > 0} {
+    extend_chain $rest $chain_master $moved $x $y
+  }
+  utl::info FLW 779 [format "clock: the first delay buffer took %.1f ps; %d more" $each $rest]
 }
-foreach iterm $moved {
-  $iterm disconnect
-  $iterm connect $net
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
 utl::info FLW 772 [format "clock: tiles at %.1f ps, insertion %.1f ps, column at %.1f ps; %d delay buffers on the %s side, ahead of %d pins" \
-  $tiles $insertion $column $count [expr {$missing > 0 ? "column" : "tiles'"}] [llength $moved]]
+  $tiles $insertion $column $::chain_count [expr {$missing > 0 ? "column" : "tiles'"}] [llength $moved]]
 utl::info FLW 773 [format "clock: tiles at %.1f ps, column at %.1f ps after the delay" [tile_latency] [mean_clock_arrival clk slow]]
 
 # trunk and tile root as built
-set_dont_touch [get_cells -quiet {tile_clock_root clock_trunk_* clock_delay_* clock_gate_delay_*}]
+set_dont_touch [get_cells -quiet {tile_clock* clock_trunk_* clock_delay_* clock_gate_delay_*}]
+set_dont_touch [get_nets -quiet {tile_clock*}]
 
 source $::env(FLOW_DIR)/cts.tcl
