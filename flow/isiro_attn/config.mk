@@ -75,6 +75,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # bounded, since it stalled on the tiles' reset inputs for over ten minutes.
 export POST_CTS_REPAIR_DESIGN = 1
 export POST_CTS_SETUP_ITERATIONS = 300
+# Hold repair after the tree stopped at -100 ps on the scratchpad inputs in
+# run 10; chains of buffers ahead of the endpoints that it leaves
+# (flow/isiro_attn/hold_fix.tcl) close them. Run 10 was built without them.
+export TOP_HOLD_CHAINS ?= 0
 
 # repair on the routed database (make top-eco)
 # Hold repair is left out until the stage's detailed routing completes with

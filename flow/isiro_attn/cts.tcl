@@ -314,3 +314,12 @@ set_dont_touch [get_cells -quiet {tile_clock* clock_trunk_* clock_delay_* clock_
 set_dont_touch [get_nets -quiet {tile_clock*}]
 
 source $::env(FLOW_DIR)/cts.tcl
+
+# hold chains where repair stopped (TOP_HOLD_CHAINS, off in run 10)
+if {$::env(POST_CTS_REPAIR) && $::env(TOP_HOLD_CHAINS)} {
+  source $::env(FLOW_DIR)/isiro_attn/hold_fix.tcl
+  check_placement -verbose
+  global_connect
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
