@@ -78,9 +78,10 @@ fault. A row marked *open* is covered by a later stage and is not yet run.
        pins inside it on every other track.
      - Global routes of runs ``isiro_attn_place_4`` and 8
        (``isiro_attn_route_2``): no overflow in the band or anywhere else;
-       floorplan check of pin sides. Detailed routing of run 8 ends without
-       violations, and sign-off's routing, DRC and LVS checks pass on it
-       (``isiro_attn_final_8``).
+       floorplan check of pin sides. Detailed routing of runs 8, 9 and 10
+       ends without violations, and sign-off's routing, DRC and LVS checks
+       pass on each (``isiro_attn_final_8``, ``isiro_attn_final_9``,
+       ``isiro_attn_final_10``).
    * - R7
      - A score register loaded after 16 stages is overwritten by the next
        key's score in the cycle of value slice 7 when keys run back to back.
@@ -122,10 +123,11 @@ fault. A row marked *open* is covered by a later stage and is not yet run.
      - Each domain shifts on its own clock pin and no chain crosses domains.
      - ``scripts/scan_sim.py`` shifts every chain of both levels, and fails on
        a cut chain; shift-mode timing of the routed tile in ``signoff``
-       (``attn_tile_route_1``). Shift timing of the routed top
-       (``isiro_attn_final_9``): setup met at every corner (+25.7 ps at SS),
-       hold -17.8 ps at SS and -24.6 ps at FF, *open*; the top's chains are
-       not yet shifted on a routed top whose tiles are all clocked.
+       (``attn_tile_route_1``). The same script shifts all 16 chains of the
+       routed top of run 10, whose tiles are all clocked (SCAN PASS). Shift
+       timing of the routed top (``isiro_attn_final_10``): setup met at every
+       corner (+34.8 ps at SS), hold -95.9 ps at SS and -71.6 ps at FF on the
+       scratchpad inputs, as in functional mode, *open*.
    * - R12
      - A 50 x 106 um tile is 392.6 rows and 925.9 sites, and its mirrored
        pins land off the M5 and M7 tracks.

@@ -38,3 +38,6 @@ isiro_attn_cts_9,isiro_attn,clock tree with gate balancing and repair,-71.4,,-25
 isiro_attn_grt_9,isiro_attn,global route,-119.3,-46477.4,-17.8,0,,
 isiro_attn_final_9,isiro_attn,GDS (SIGNOFF FAIL: tiles 8 to 15 without a clock),-118.5,-33610.0,-24.6,0,0,22768.0
 isiro_attn_eco_9,isiro_attn,clock join on the routed database (stopped: DRT-1231 in detailed route),,,,,,
+isiro_attn_cts_10,isiro_attn,clock tree (tiles' tree built by the hook) and repair,-54.2,,-100.1,,,
+isiro_attn_grt_10,isiro_attn,global route,,,,0,,
+isiro_attn_final_10,isiro_attn,GDS (SIGNOFF FAIL: setup on the row finisher; hold on the scratchpad inputs; IR drop),-98.5,-16560.0,-95.9,0,0,22657.0

@@ -18,51 +18,55 @@ The picture is the routed tile at its outline of 58.752 x 141.21 um (run
 The tile `attn_tile` is **signed off**: `signoff run` gives SIGNOFF PASS on
 run `attn_tile_route_3` (commit c3bdb81), and again, with the same figures, on
 its rebuild `attn_tile_route_4` (commit 49bc678). The top `isiro_attn` is
-**not signed off**. Its latest build, run 9 (flow of commit f602b75), is
-routed without violations and streamed to GDS, and its full `signoff` run
-(`isiro_attn_final_9`) ends in SIGNOFF FAIL with its misses in
-`signoff/pending`. Hold and slew are close to met there, but, as in run 8,
-the tree builder left tiles 8 to 15 without a clock, which the flow now
-stops on (see Status).
+**not signed off**. Its latest build, run 10 (run 9's placement with the
+tree hook of commit 2297f7a), is routed without violations and streamed to
+GDS, with all 16 tiles clocked. Its full `signoff` run
+(`isiro_attn_final_10`) ends in SIGNOFF FAIL: 18 checks pass, 6 more failed
+only on pending rows written for run 9's unclocked tiles and pass once the
+rows are removed (`--only` on the same database), and 5 are open in
+`signoff/pending`: slack (setup on the row finisher, hold on the scratchpad
+inputs), IR drop, slew on one pin, the size limit and the mutants (see
+Status).
 
 ## Targets and results
 
 Tile figures come from the sign-off run of `attn_tile_route_3` (flow of
 commit 6d3f054, RTL and views as committed in c3bdb81), repeated exactly by
-`attn_tile_route_4`. Top figures come from run 9 (flow of commit f602b75 on
-the RTL of the freeze): the flow's own estimates after placement, after the
-tree and at global route, and the sign-off run on its routed database
-(`isiro_attn_final_9`, configuration of commit b7d25db), in which tiles 8 to
-15 have no clock and are missing from the timing figures. Run 8's figures
-are in `runs/isiro_attn_route_3.rst`. Bench, coverage and mutant figures of
+`attn_tile_route_4`. Top figures come from run 10, rebuilt from run 9's
+placement (run 9: flow of commit f602b75 on the RTL of the freeze) with the
+tree hook of commit 2297f7a: the flow's own estimates after its tree and at
+global route, and the sign-off run on its routed database
+(`isiro_attn_final_10`, configuration of commit 532dc4b), in which all 16
+tiles are clocked. Run 9's figures are in `runs/isiro_attn_route_4.rst`, run
+8's in `runs/isiro_attn_route_3.rst`. Bench, coverage and mutant figures of
 the top come from CI and from the same sign-off run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | tile routed: +12.0 ps | `attn_tile_route_3`, `attn_tile_route_4` |
 | | | top placed, ideal clocks: -27.4 ps (open) | `isiro_attn_place_9` |
-| | | top after its tree and repair: -71.4 ps (open) | `isiro_attn_cts_9` |
-| | | top at global route: -119.3 ps (open) | `isiro_attn_grt_9` |
-| | | top routed, sign-off: -118.5 ps at SS on 922 endpoints, row finisher (open); +92.7 ps at TT, +184.8 ps at FF | `isiro_attn_final_9` |
-| | | flat, both levels: -118.5 ps at SS (open) | `make flat-timing` on `isiro_attn_final_9` |
+| | | top after its tree and repair: -54.2 ps (open) | `isiro_attn_cts_10` |
+| | | top routed, sign-off: -98.5 ps at SS on 603 endpoints, row finisher (open); +102.2 ps at TT, +189.8 ps at FF | `isiro_attn_final_10` |
+| | | flat, both levels: -98.5 ps at SS (open) | `make flat-timing` on `isiro_attn_final_10` |
 | hold at FF, 8 ps | met | tile routed: +3.8 ps | `attn_tile_route_3` |
-| | | top after its tree and repair: -25.0 ps (open) | `isiro_attn_cts_9` |
-| | | top routed, sign-off: -24.6 ps at FF on 192 endpoints, -17.8 ps at SS (open) | `isiro_attn_final_9` |
-| shift mode, 100 MHz | met | tile routed: setup +5.56 ns, hold +3.8 ps; top routed: setup +25.7 ps at SS, hold as in functional mode (open) | `attn_tile_route_3`, `isiro_attn_final_9` |
+| | | top after its tree and repair: -100.1 ps (open) | `isiro_attn_cts_10` |
+| | | top routed, sign-off: -71.6 ps at FF on 336 endpoints, -95.9 ps at SS, scratchpad inputs (open) | `isiro_attn_final_10` |
+| | | flat, both levels: -62.1 ps at FF, scratchpad inputs (open) | `make flat-timing` on `isiro_attn_final_10` |
+| shift mode, 100 MHz | met | tile routed: setup +5.56 ns, hold +3.8 ps; top routed: setup +34.8 ps at SS, hold as in functional mode (open); all 24 chains shift on the routed databases | `attn_tile_route_3`, `isiro_attn_final_10`, `make scan-sim` |
 | throughput, every tile busy | 16 query-key pairs per 8 cycles | 16.00 (`busy_pairs_per_8_cycles`), 19,600 cycles | top bench, `+test=workload` |
 | tile size | about 28,000 cells | 34,174 cells after synthesis (`BIAS_DEPTH` = 16), 41,098 placed | `attn_tile_route_3` |
-| top size | about 17,000 cells | 137,609 cells after synthesis (open) | `isiro_attn_final_9` |
-| SLVT share | at most 25% per level | tile 0.1%, top 2.7% | `scripts/check_floorplan.py` on `attn_tile_route_3` and run 9 |
+| top size | about 17,000 cells | 137,609 cells after synthesis (open) | `isiro_attn_final_10` |
+| SLVT share | at most 25% per level | tile 0.1%, top 2.7% placed and 3.7% routed | `scripts/check_floorplan.py` on `attn_tile_route_3`, run 9's placement and `isiro_attn_final_10` |
 | mutants caught | 26 of 30, 14 of 20 in control | tile 28 of 30 and 17 of 20; top 25 of 30 (open) and 14 of 20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | tile 98.8% and 98.8%, top 100% and 100% | `signoff --only coverage` |
 | starting utilization | 58% | tile 57.9%, column 57.6% | `attn_tile_synth_2`, `isiro_attn_synth_3` |
-| utilization after placement | | tile 66.4%, column 60.1% | `attn_tile_route_3`, `isiro_attn_place_9` |
-| routing | clean | tile: 0 router and 0 DRC violations; top: 0 router violations, DRC clean (258 rules), LVS clean | `attn_tile_route_3`, `isiro_attn_final_9` |
-| outline | strip of about 8:1 | 1,203.174 x 150.12 um, 8.01:1; die 180,620 um2, core 179,906 um2 | `isiro_attn_final_9` |
+| utilization after placement | | tile 66.4%, column 60.1% placed and 64.9% routed | `attn_tile_route_3`, `isiro_attn_place_9`, `isiro_attn_final_10` |
+| routing | clean | tile: 0 router and 0 DRC violations; top: 0 router violations, DRC clean, LVS clean | `attn_tile_route_3`, `isiro_attn_final_10` |
+| outline | strip of about 8:1 | 1,203.174 x 150.12 um, 8.01:1; die 180,620 um2, core 179,906 um2 | `isiro_attn_final_10` |
 | channels between tiles | at most 10 um | 1.728 um | floorplan |
 | routing layers | tile M1-M6, top M1-M7 | set in the flow, held by the floorplan check | floorplan |
-| static IR drop | 3% in all (tile 1.0%, top 2.0%) | tile 0.188% from its pins; top not measured, since its workload fails on the final netlist (open) | `attn_tile_route_3`, `isiro_attn_final_9` |
-| power | | tile 10.51 mW at TT on its workload; top not measured (open) | `attn_tile_route_3`, `isiro_attn_final_9` |
+| static IR drop | 3% in all (tile 1.0%, top 2.0%) | tile 0.188% from its pins; top 3.13% on VDD and 2.80% on VSS from its bumps (open) | `attn_tile_route_3`, `isiro_attn_final_10` |
+| power | | tile 10.51 mW at TT on its workload; top 191.35 mW at TT on its workload (16 tiles at 10.51 mW each and 23.13 mW of the top's own cells) | `attn_tile_route_3`, `isiro_attn_final_10` |
 
 ## Building and testing
 
@@ -137,56 +141,67 @@ Closed:
   LVS against the database, equivalence, the gate-level bench, power and IR
   drop. Its timing views for the top are written from the routed database,
   one corner a session.
-- The top's floorplan and placement: the floorplan check passes on run 9
-  (column 60.1%, SLVT 2.7%, no logic outside the column, 16 chains),
+- The top's floorplan and placement: the floorplan check passes on run 9's
+  placement (column 60.1%, SLVT 2.7%, no logic outside the column, 16
+  chains) and on run 10's routed database (column 64.9%, SLVT 3.7%),
   placement without global-route overflow.
 - The top's clock tree as the floorplan describes it: a trunk along the band,
   the tiles on a tree of their own and the column behind them by the tile's
-  insertion. Since run 9 each column clock gate whose registers are early
-  gets a delay chain ahead of it, which brought the column's registers from
-  841 to 1,027 ps into 955 to 1,027 ps at SS and cut the hold buffers after
-  the tree from 5,841 to 386 (`runs/isiro_attn_route_4.rst`).
+  insertion. Since run 10 the tree hook builds the tiles' tree itself, a
+  binary tree in one dimension about the middle of the column, which reaches
+  the 16 tile pins within 3.3 ps of each other (701.1 to 704.4 ps at SS
+  after placement), and stops unless every tile pin is clocked and every
+  cell input has a net. Each column clock gate whose registers are early
+  gets a delay chain ahead of it (since run 9), and gives buffers back where
+  its registers launch paths short of setup (since run 10)
+  (`runs/isiro_attn_route_5.rst`).
 - The scan shift simulation passes on all 8 chains of the routed tile and
-  all 16 of an earlier placed top, and fails on a cut chain.
-- The top's first passes to GDS: runs 8 and 9 routed in detail without
-  violations (run 9: 21 iterations, 1 h 49 min, 47.3 GB at 8 threads), the
-  tile GDS merged, and a full `signoff` run on each. On run 9
-  (`isiro_attn_final_9`) placement, grid, routing, LVS against the
-  database, macros, parasitics, corners, SDC, exceptions, bench, coverage
-  and port skew pass, and hold and slew are close to met.
+  all 16 of run 10's routed top, and fails on a cut chain.
+- The top to GDS: runs 8, 9 and 10 routed in detail without violations (run
+  10: 19 iterations, 1 h 46 min, 46.7 GB at 8 threads), the tile GDS
+  merged, and a full `signoff` run on each. On run 10
+  (`isiro_attn_final_10`, 57 min) 24 checks pass, among them clocks, DRC,
+  LVS against the database and, in a rerun with `--only` once their stale
+  pending rows were removed, structure, equivalence with the synthesized
+  netlist, equivalence with the RTL, the gate-level bench with its latency
+  check, power and constraints; 5 are open (below).
 - Flat timing across both levels runs on one SPEF in which every net across
-  a tile edge is joined from its pieces, and fails on a missing one.
+  a tile edge is joined from its pieces, and fails on a missing one. On run
+  10 it reads setup -98.5 ps at SS and hold -62.1 ps at FF in functional
+  mode. Its shift figures (setup +851.9 ps, hold -0.9 ps) most likely leave
+  the gated registers untimed, since shift mode holds every clock gate's SE
+  at 1 (`signoff/pending`).
 - RTL freeze at commit 902e251, with the outlines of both levels
   (`doc/spec.rst`).
 
 Open:
 
-- Eight tiles without a clock in the routed databases of runs 8 and 9. The
-  tree builder splits the tiles' clock net of 16 pins and drives tiles 8 to
-  15 from a copy of the root whose input it leaves unconnected, which
-  sign-off's structure, constraint, equivalence, gate-level, power and IR
-  checks report, as does the scan shift simulation. It was first put down
-  to timing repair, and keeping the root from repair did not prevent it.
-  The tree hook now stops on any cell input left without a net after the
-  tree. The tiles need a tree built by the hook itself, balanced about the
-  column; a trial with one root for each side clocked the east tiles 244 ps
-  after the west ones.
+- The top's setup at SS on run 10: -98.5 ps on 603 endpoints (TT +102.2 ps,
+  FF +189.8 ps; flat timing of both levels gives the same -98.5 ps). The
+  worst path runs from `norm_mean` of the row finisher, behind `gclk[8]` and
+  a nested gate, into the first stage of the normalizers' centering adders:
+  about 960 ps of logic and wire, and 82 ps of skew against it. The hook
+  took one of `gclk[8]`'s six delay buffers back; the rest stayed, since
+  its registers also capture paths short of setup.
+- The top's hold on run 10: -95.9 ps at SS, -80.3 ps at TT and -71.6 ps at
+  FF on the scratchpad inputs (`sp_data` into `u_stream_in/row_data`),
+  where hold repair after the tree stopped at -100 ps. Chains of buffers
+  ahead of the endpoints that it leaves (`flow/isiro_attn/hold_fix.tcl`)
+  took run 10's tree database to -1.9 ps without losing setup; they are off
+  (`TOP_HOLD_CHAINS = 0`) in the committed flow so that it rebuilds run 10,
+  and the next run takes them. Slew 331.9 ps on one pin (wire4388/A).
+- The top's static IR drop on run 10: 3.13% on VDD and 2.80% on VSS against
+  the top's 2.0%, from 28 bumps a supply on alternate M9 straps, at 191.35
+  mW. It needs more bumps or wider M8 and M9 straps.
 - The repair stage on the routed database (`make top-eco`): its detailed
   routing stops on a pin without an access point (DRT-1231) even when a
   single net is rerouted, so `make signoff` leaves it out.
-- The top's setup at SS on run 9: -118.5 ps on 922 endpoints, from
-  `norm_mean` of the row finisher through its fanout to four normalizers and
-  the first stage of their centering adders (about 970 ps of logic and wire).
-  With its clock gate no longer early, the path needs copies of `norm_mean`
-  or one more stage in the finisher. Hold -24.6 ps at FF (top alone) and
-  -56.6 ps flat, on the broadcast into tile 7; slew 332 ps on one pin.
-- The top's power, IR drop, gate-level bench and latency check, and its
-  scan simulation, which need a database in which every tile is clocked.
 - The top's size: 137,609 cells after synthesis against the limit of 51,000. The row
   finisher, which must finish one FP32 layer-normalized row every 8 cycles to
   keep the tiles busy, takes about 96,000 of them. The specification's
   17,000 cells for the top do not provide for it (`signoff/pending`).
 - The top's mutants: 25 of 30 caught against 26; the five survivors change
   no port, and the check's proof that would set them aside still reports the
-  design too large with `signoff` 1.6d (`signoff/pending`).
+  design too large with `signoff` 1.6d, tried again in `isiro_attn_final_10`
+  (`signoff/pending`).
 - `make signoff` from a clean checkout has not been run.
