@@ -256,3 +256,24 @@ signoff/isiro_attn.toml --only structure,equiv,rtl,gatesim,power,constrained
 
 In that run the pending file still held the open rows (slack, IR, slew, size,
 mutants), whose checks were not run.
+
+IR drop with three bump rows
+----------------------------
+
+The full run measured the static drop for the first time: 3.13% on VDD
+(21.9 mV, at tile 1, x = 91.8 um, y = 77.1 um) and 2.80% on VSS, against the
+top's 2.0%, from 28 bumps a supply in two rows 75 um apart. The worst point
+lies at the middle of the strip, between the rows. The bump plan now has
+three rows 50 um apart, a supply's bumps in the outer rows at one of its
+alternate M9 straps and in the middle row at the next, 42 bumps a supply
+(``scripts/power_sources.tcl``, ``make power-sources``). ``signoff run
+signoff/isiro_attn.toml --only ir -j 4 -D variant=base`` on the same routed
+database then reads:
+
+.. code-block:: text
+
+   drop/VDD pass 1.9374 % (at most 2), 13.6 mV at u_tile_15 (1171.82, 77.115)
+   drop/VSS pass 1.8203 % (at most 2), 12.7 mV at hold7535 (599.103, 149.85)
+
+The margin against 2.0% is small (0.06 points on VDD). The layout is
+unchanged; only the feed points moved.

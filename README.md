@@ -25,8 +25,8 @@ GDS, with all 16 tiles clocked. Its full `signoff` run
 only on pending rows written for run 9's unclocked tiles and pass once the
 rows are removed (`--only` on the same database), and 5 are open in
 `signoff/pending`: slack (setup on the row finisher, hold on the scratchpad
-inputs), IR drop, slew on one pin, the size limit and the mutants (see
-Status).
+inputs), IR drop, slew on one pin, the size limit and the mutants. IR drop
+passes since on the same database with a denser bump plan (see Status).
 
 ## Targets and results
 
@@ -65,7 +65,7 @@ the top come from CI and from the same sign-off run.
 | outline | strip of about 8:1 | 1,203.174 x 150.12 um, 8.01:1; die 180,620 um2, core 179,906 um2 | `isiro_attn_final_10` |
 | channels between tiles | at most 10 um | 1.728 um | floorplan |
 | routing layers | tile M1-M6, top M1-M7 | set in the flow, held by the floorplan check | floorplan |
-| static IR drop | 3% in all (tile 1.0%, top 2.0%) | tile 0.188% from its pins; top 3.13% on VDD and 2.80% on VSS from its bumps (open) | `attn_tile_route_3`, `isiro_attn_final_10` |
+| static IR drop | 3% in all (tile 1.0%, top 2.0%) | tile 0.188% from its pins; top 1.94% on VDD and 1.82% on VSS from 42 bumps a supply in three rows (3.13% and 2.80% from the earlier 28 in two rows) | `attn_tile_route_3`, `isiro_attn_final_10` and `--only ir` on its database |
 | power | | tile 10.51 mW at TT on its workload; top 191.35 mW at TT on its workload (16 tiles at 10.51 mW each and 23.13 mW of the top's own cells) | `attn_tile_route_3`, `isiro_attn_final_10` |
 
 ## Building and testing
@@ -164,7 +164,11 @@ Closed:
   LVS against the database and, in a rerun with `--only` once their stale
   pending rows were removed, structure, equivalence with the synthesized
   netlist, equivalence with the RTL, the gate-level bench with its latency
-  check, power and constraints; 5 are open (below).
+  check, power and constraints; 5 are open (below). IR drop, open in the
+  full run at 3.13% from 28 bumps a supply in two rows, passes at 1.94%
+  (VDD) and 1.82% (VSS) with 42 bumps a supply in three rows 50 um apart
+  (`--only ir` on the same database; `doc/floorplan.rst`), with little
+  margin against the top's 2.0%.
 - Flat timing across both levels runs on one SPEF in which every net across
   a tile edge is joined from its pieces, and fails on a missing one. On run
   10 it reads setup -98.5 ps at SS and hold -62.1 ps at FF in functional
@@ -190,9 +194,6 @@ Open:
   took run 10's tree database to -1.9 ps without losing setup; they are off
   (`TOP_HOLD_CHAINS = 0`) in the committed flow so that it rebuilds run 10,
   and the next run takes them. Slew 331.9 ps on one pin (wire4388/A).
-- The top's static IR drop on run 10: 3.13% on VDD and 2.80% on VSS against
-  the top's 2.0%, from 28 bumps a supply on alternate M9 straps, at 191.35
-  mW. It needs more bumps or wider M8 and M9 straps.
 - The repair stage on the routed database (`make top-eco`): its detailed
   routing stops on a pin without an access point (DRT-1231) even when a
   single net is rerouted, so `make signoff` leaves it out.
