@@ -8,7 +8,8 @@
 # before and after). Each endpoint still short of hold gets a chain of
 # BUFx2 ahead of its pin, as long as its hold miss needs and its setup slack
 # allows, in three rounds, each legalized before the next is judged.
-set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+# hook scripts run inside a procedure, so what hold_chain reads is global
+set ::hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 # one BUFx2 with a short wire, at the slow corner: 18.7 to 22.5 ps early in
 # run 10, so 18 ps for hold and, with the wire that legalization adds, 30 ps
 # for setup
