@@ -277,3 +277,46 @@ database then reads:
 
 The margin against 2.0% is small (0.06 points on VDD). The layout is
 unchanged; only the feed points moved.
+
+Run 11 trial: hold chains in the tree step
+------------------------------------------
+
+Run 9's placement was taken through the tree step again with
+``TOP_HOLD_CHAINS = 1`` (flow of commit 2f50007; the first attempt stopped
+on an unset global in the step, now mended) and through global routing, in
+a work area of its own. The tree and the repair before the chains repeat
+run 10 to the picosecond (setup -54.2 ps, hold -100.1 ps after 4,133 hold
+buffers). The chains then took hold to +0.2 ps:
+
+.. code-block:: text
+
+   [INFO FLW-0760] hold: round 0, 346 endpoints short of hold
+   [INFO FLW-0760] hold: round 1, 41 endpoints short of hold
+   [INFO FLW-0760] hold: round 2, 0 endpoints short of hold
+   [INFO FLW-0761] hold: 1750 buffers in 387 chains; 0 endpoints skipped (output ports, or no setup slack to spare)
+   worst slack max -56.5
+   worst slack min 0.2
+
+Global routing ended without overflow (1,358,109 um). Timing on the
+global-route database, read as for run 9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route
+     - run 9
+     - run 11 trial
+   * - worst setup
+     - -119.3 ps
+     - -96.6 ps
+   * - total negative setup
+     - -46,477 ps
+     - -24,192 ps
+   * - worst hold, ``clk``
+     - -17.8 ps
+     - -15.3 ps (``u_tile_0/scan_in[0]``); scratchpad inputs -2.6 ps
+
+The worst hold of all, -31.9 ps, is on ``scan_en`` into the bridge's SE
+pins in ``apb_clk``, which only the flow times, since it leaves scan enable
+free (run 9 at global route: -28.2 ps). The trial was not routed in detail
+in this session.

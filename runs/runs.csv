@@ -41,3 +41,5 @@ isiro_attn_eco_9,isiro_attn,clock join on the routed database (stopped: DRT-1231
 isiro_attn_cts_10,isiro_attn,clock tree (tiles' tree built by the hook) and repair,-54.2,,-100.1,,,
 isiro_attn_grt_10,isiro_attn,global route,,,,0,,
 isiro_attn_final_10,isiro_attn,GDS (SIGNOFF FAIL: setup on the row finisher; hold on the scratchpad inputs; IR drop),-98.5,-16560.0,-95.9,0,0,22657.0
+isiro_attn_cts_11,isiro_attn,clock tree with hold chains (trial from run 9's placement),-56.5,,0.2,,,
+isiro_attn_grt_11,isiro_attn,global route (trial; not routed in detail),-96.6,-24191.8,-15.3,0,,

@@ -192,8 +192,11 @@ Open:
   where hold repair after the tree stopped at -100 ps. Chains of buffers
   ahead of the endpoints that it leaves (`flow/isiro_attn/hold_fix.tcl`)
   took run 10's tree database to -1.9 ps without losing setup; they are off
-  (`TOP_HOLD_CHAINS = 0`) in the committed flow so that it rebuilds run 10,
-  and the next run takes them. Slew 331.9 ps on one pin (wire4388/A).
+  (`TOP_HOLD_CHAINS = 0`) in the committed flow so that it rebuilds run 10.
+  A trial with them from run 9's placement (run 11, not routed in detail)
+  reached +0.2 ps of hold after the tree with 1,750 buffers, and at global
+  route setup -96.6 ps and hold -15.3 ps in `clk`
+  (`runs/isiro_attn_route_5.rst`). Slew 331.9 ps on one pin (wire4388/A).
 - The repair stage on the routed database (`make top-eco`): its detailed
   routing stops on a pin without an access point (DRT-1231) even when a
   single net is rerouted, so `make signoff` leaves it out.
