@@ -77,8 +77,8 @@ export POST_CTS_REPAIR_DESIGN = 1
 export POST_CTS_SETUP_ITERATIONS = 300
 # Hold repair after the tree stopped at -100 ps on the scratchpad inputs in
 # run 10; chains of buffers ahead of the endpoints that it leaves
-# (flow/isiro_attn/hold_fix.tcl) close them. Run 10 was built without them.
-export TOP_HOLD_CHAINS ?= 0
+# (flow/isiro_attn/hold_fix.tcl) close them, from run 11 on.
+export TOP_HOLD_CHAINS ?= 1
 
 # repair on the routed database (make top-eco)
 # Hold repair is left out until the stage's detailed routing completes with
