@@ -86,3 +86,14 @@ export TOP_HOLD_CHAINS ?= 1
 # stage then only joins input-less clones to their original's net.
 export ECO_SETUP_ITERATIONS = 0
 export ECO_HOLD_REPAIR = 0
+# Setup on the routed top is taken up by swapping LVT cells to SLVT, which
+# leaves placement and wires as they are (flow/isiro_attn/vt_swap.tcl). The
+# target allows for the difference between the flow's extraction and the
+# sign-off parasitics. The hold guard keeps fast cells off paths that are
+# near their hold limit at the fast corner.
+export ECO_VT_SWAP = 1
+export ECO_VT_TARGET = 15
+export ECO_VT_HOLD_GUARD = 25
+export ECO_VT_HOLD_FLOOR = 12
+export ECO_VT_ROUNDS = 8
+export ECO_VT_SLEW_MARGIN = 10

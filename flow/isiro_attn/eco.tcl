@@ -11,147 +11,38 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} {
-    continue
-  }
-  dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+if {$::env(ECO_VT_SWAP)} {
+  source $::env(FLOW_DIR)/isiro_attn/vt_swap.tcl
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1
+  report_checks -path_delay max -digits 1 -fields {fanout cap slew}
+  report_check_types -max_slew -max_capacitance -violators -digits 1
 }
-
-# edits on the routed database
-remove_fillers
-global_route -start_incremental
 
 # clones left without an input
 # The tree builder of runs 8 and 9 split the tiles' clock net, driving half
 # of the tiles from a copy of the root whose input it left unconnected. The
 # copy takes its original's input net.
-set rejoined {}
+set open_clones {}
 foreach inst [$block getInsts] {
   if {![regexp {^clone_\d+_(.+)$} [$inst getName] -> original_name]} {
     continue
   }
   set original [$block findInst $original_name]
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] ne "NULL" || $original eq "NULL"} {
-      continue
-    }
-    set net [[$original findITerm [[$iterm getMTerm] getName]] getNet]
-    $iterm connect $net
-    lappend rejoined $net
-    utl::info FLW 791 "eco: [$inst getName]/[[$iterm getMTerm] getName] joined to [$net getName]"
-  }
-}
-set_propagated_clock [all_clocks]
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# timing repair
-if {$::env(ECO_SETUP_ITERATIONS) > 0} {
-  repair_timing -setup -max_iterations $::env(ECO_SETUP_ITERATIONS) -skip_pin_swap -skip_gate_cloning
-}
-if {$::env(ECO_HOLD_REPAIR)} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-}
-
-# only new and resized cells move
-# Detailed placement otherwise shifts neighbours of every new buffer, and
-# each shifted cell's nets would have to be routed again.
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend kept $inst
-  }
-}
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
-
-# wires of every net whose pins changed or moved
-set touched [dict create]
-set added 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr added
-  }
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL" && $original ne "NULL"} {
+      lappend open_clones $iterm $original
     }
   }
 }
-foreach net $rejoined {
-  dict set touched [$net getName] $net
-}
 
-# nets of the new cells' neighbours
-# The first routing of run 8's repair stopped with DRT-1231 (no access point)
-# on a scan enable pin of an unchanged flip-flop beside a new hold buffer,
-# whose old wires blocked the new access. Cells within a bin of a changed
-# cell have their wires routed again too, which alone did not prevent it in
-# a test on the routed tile.
-set bin [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $bin - 1}]} {$x <= [$box xMax] / $bin + 1} {incr x} {
-    for {set y [expr {[$box yMin] / $bin - 1}]} {$y <= [$box yMax] / $bin + 1} {incr y} {
-      dict set changed $x,$y 1
-    }
-  }
+# cells added or moved need routing again; a swap alone keeps the wires
+if {[llength $open_clones] > 0 || $::env(ECO_SETUP_ITERATIONS) > 0 || $::env(ECO_HOLD_REPAIR)} {
+  source $::env(FLOW_DIR)/isiro_attn/eco_route.tcl
+} else {
+  utl::info FLW 792 "eco: no cells to add or move, routing kept"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {![string match CORE* [[$inst getMaster] getType]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {![dict exists $changed [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]]} {
-    continue
-  }
-  incr neighbours
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-# A pin taken off and put back marks the net for incremental global routing,
-# which gives it new guides.
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-utl::info FLW 790 "eco: $added cells added, $neighbours cells beside changed ones, wires of [dict size $touched] nets removed"
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-
-orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/eco_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
