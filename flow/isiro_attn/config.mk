@@ -86,6 +86,9 @@ export TOP_HOLD_CHAINS ?= 1
 # stage then only joins input-less clones to their original's net.
 export ECO_SETUP_ITERATIONS = 0
 export ECO_HOLD_REPAIR = 0
+export ECO_SLEW_REPAIR ?= 0
+# DRT-1231 retries, each after removing the wires of the net named
+export ECO_ROUTE_RETRIES = 20
 # Setup on the routed top is taken up by swapping LVT cells to SLVT, which
 # leaves placement and wires as they are (flow/isiro_attn/vt_swap.tcl). The
 # target allows for the difference between the flow's extraction and the

@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 }
 
 # cells added or moved need routing again; a swap alone keeps the wires
-if {[llength $open_clones] > 0 || $::env(ECO_SETUP_ITERATIONS) > 0 || $::env(ECO_HOLD_REPAIR)} {
+if {[llength $open_clones] > 0 || $::env(ECO_SLEW_REPAIR) || $::env(ECO_SETUP_ITERATIONS) > 0 || $::env(ECO_HOLD_REPAIR)} {
   source $::env(FLOW_DIR)/isiro_attn/eco_route.tcl
 } else {
   utl::info FLW 792 "eco: no cells to add or move, routing kept"

@@ -23,7 +23,10 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# timing repair
+# slew, then timing repair
+if {$::env(ECO_SLEW_REPAIR)} {
+  repair_design -slew_margin $::env(SLEW_MARGIN)
+}
 if {$::env(ECO_SETUP_ITERATIONS) > 0} {
   repair_timing -setup -max_iterations $::env(ECO_SETUP_ITERATIONS) -skip_pin_swap -skip_gate_cloning
 }
@@ -116,15 +119,57 @@ foreach net [dict values $touched] {
   }
   set iterm [lindex [$net getITerms] 0]
   if {$iterm ne ""} {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    $inst setDoNotTouch $held
   }
 }
 utl::info FLW 790 "eco: $added cells added, $neighbours cells beside changed ones, wires of [dict size $touched] nets removed"
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# detailed routing, again after each pin without access
+# On a routed database the router can stop with DRT-1231 on a pin of a net
+# that the edits did not touch, in run 9's trial after 5 minutes with one
+# net rerouted. That net's wires are removed as well, it is routed again
+# globally, and the router runs again.
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+set retries 0
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args} result]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$retries >= $::env(ECO_ROUTE_RETRIES)
+      || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
+    utl::error FLW 793 "eco: detailed routing stopped after $retries retries: $result"
+  }
+  regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
+  set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+  global_route -start_incremental
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set iterm [lindex [$net getITerms] 0]
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $held
+  global_route -end_incremental -allow_congestion
+  incr retries
+  utl::info FLW 794 "eco: wires of [$net getName] removed for the access of $pin_name, retry $retries"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
