@@ -52,6 +52,21 @@ set ::clock_tree_built 1
 read_sdc constraints/isiro_attn_$mode.sdc
 set_propagated_clock [all_clocks]
 
+# scan enable in shift mode
+# Held at the port, scan_en also holds every clock gate's SE at 1, and
+# OpenSTA then passes no clock edge through the gate, which leaves the gated
+# registers untimed. It is held at the scan flops' SE pins instead.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*"]
+  set enables [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  if {[llength $enables] == 0 || [llength $enables] != [llength $scan_flops]} {
+    fail "[llength $enables] SE pins on [llength $scan_flops] scan flops"
+  }
+  set_case_analysis 1 $enables
+  puts "flat: scan_en held at the SE pins of [llength $scan_flops] scan flops"
+}
+
 # annotation
 # Every driver with a load must have parasitics for all of its loads.
 # Drivers without any load (dummy clock loads, unused inputs) have no net to
