@@ -83,16 +83,37 @@ add.
 The tile's drop is taken from its own M6 supply pins on its east and west
 edges, where the top's M7 straps land, so it covers only the tile's rails and
 straps. The top's drop is taken from the package bumps above the strip. The
-bumps stand on every second M9 strap of each supply, 43.2 um apart, in three
-rows 50 um apart (at the strip's middle and 50 um above and below it). At one
-such strap a supply has bumps in the two outer rows, at its next one in the
-middle row, and the other supply the other way round, so each row alternates
-VDD and VSS bumps 40 to 46 um apart, and each supply has 42 bumps over the
-strip. A bump is a 16 um pad, so it feeds its strap at three points 6 um
-apart. With two rows 75 um apart (28 bumps a supply), run 10 dropped 3.13% on
-VDD and 2.80% on VSS, worst at the middle of the strip between the rows; with
-the three rows the same database drops 1.94% and 1.82%
-(``runs/isiro_attn_route_5.rst``). ``scripts/power_sources.tcl`` writes
+bumps stand on every second M9 strap of each supply, 43.2 um apart, in four
+rows 37.5 um apart (18.75 um from the north and south edges). At one such
+strap a supply has bumps in the first and third rows, at its next one in the
+second and fourth, and the other supply the other way round, so each row
+alternates VDD and VSS bumps 40 to 46 um apart, and each supply has 56 bumps
+over the strip. A bump is a 16 um pad, so it feeds its strap at three points
+6 um apart. The rows follow the drop that the runs measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bump rows
+     - bumps a supply
+     - run 10, VDD / VSS
+     - run 11, VDD / VSS
+   * - two, 75 um apart
+     - 28
+     - 3.13% / 2.80%
+     -
+   * - three, 50 um apart
+     - 42
+     - 1.94% / 1.82%
+     - 1.94% / 2.14%
+   * - four, 37.5 um apart
+     - 56
+     -
+     - 1.31% / 1.88%
+
+The worst point of run 11 lies at the column's north edge, among the hold
+chains of the scratchpad inputs (``runs/isiro_attn_route_5.rst``,
+``runs/isiro_attn_route_6.rst``). ``scripts/power_sources.tcl`` writes
 these points from the top's floorplan into ``signoff/isiro_attn.power.toml``
 (``make power-sources``). The top's analysis draws each tile's own current at
 its pins, so the two figures add as the limits assume.
