@@ -6,9 +6,8 @@ CELL_LEFS = $(LEF)/asap7_tech_1x_201209.lef $(LEF)/asap7sc7p5t_28_L_1x_220121a.l
             $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 TILE_RESULTS = build/attn_tile/results/asap7/attn_tile/base
 TOP_RESULTS = build/isiro_attn/results/asap7/isiro_attn/base
-# the top's final database; eco is the repaired copy that top-eco writes,
-# which is left out until its detailed routing completes
-TOP_VARIANT ?= base
+# the top's final database: eco is the repaired copy that top-eco writes
+TOP_VARIANT ?= eco
 TOP_FINAL = build/isiro_attn/results/asap7/isiro_attn/$(TOP_VARIANT)
 
 # Each level runs at a fixed thread count, so that its runs repeat exactly.
@@ -91,6 +90,8 @@ top-finish:
 	$(TOP) do-gds
 
 # timing repair on the routed top, as a flow variant of its own
+# Cells on paths short of setup go from LVT to SLVT in place, so that the
+# routed wires stay (flow/isiro_attn/vt_swap.tcl).
 ECO_RESULTS = build/isiro_attn/results/asap7/isiro_attn/eco
 ECO = $(TOP) FLOW_VARIANT=eco
 

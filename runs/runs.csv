@@ -42,4 +42,6 @@ isiro_attn_cts_10,isiro_attn,clock tree (tiles' tree built by the hook) and repa
 isiro_attn_grt_10,isiro_attn,global route,,,,0,,
 isiro_attn_final_10,isiro_attn,GDS (SIGNOFF FAIL: setup on the row finisher; hold on the scratchpad inputs; IR drop),-98.5,-16560.0,-95.9,0,0,22657.0
 isiro_attn_cts_11,isiro_attn,clock tree with hold chains (trial from run 9's placement),-56.5,,0.2,,,
-isiro_attn_grt_11,isiro_attn,global route (trial; not routed in detail),-96.6,-24191.8,-15.3,0,,
+isiro_attn_grt_11,isiro_attn,global route,-96.6,-24191.8,-15.3,0,,
+isiro_attn_route_11,isiro_attn,detailed route and GDS (flow's timing with routed parasitics),-108.3,-20513.9,-29.5,0,0,
+isiro_attn_final_11,isiro_attn,GDS after the SLVT swap (SIGNOFF FAIL: setup; hold; slew; IR drop on VSS with three bump rows),-72.9,-3728.0,-21.6,0,0,22784.6
