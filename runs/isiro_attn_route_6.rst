@@ -157,11 +157,62 @@ gates pass their clocks. Shift setup then equals sign-off's +19.7 ps; in run
 The floorplan check on the repaired database passes: column 65.3%, SLVT
 6.7% (10,196 of 152,194 cells), 16 chains.
 
+Routed repair trial
+-------------------
+
+The misses left need cells added, so the repair stage's routing part
+(``flow/isiro_attn/eco_route.tcl``) was tried on run 11's routed database
+in a variant of its own (``FLOW_VARIANT=eco2 ECO_SLEW_REPAIR=1
+ECO_SETUP_ITERATIONS=100 ECO_HOLD_REPAIR=1``), after the same SLVT swap.
+The first attempt stopped before routing, when the step that marks touched
+nets for global routing disconnected a pin of a ``dont_touch`` delay buffer
+(ODB-0370); such a cell is now released for the reconnection alone. In the
+second, with the flow's timing on the routed parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cells
+     - result
+   * - slew repair (margin 30 ps)
+     - 94 buffers, 11 resized
+     - 93 slew misses, none left
+   * - setup repair, 100 iterations
+     - 21 buffers, 617 resized (537 in Vt)
+     - -72.4 to -52.3 ps
+   * - hold repair (margin 15 ps)
+     - 2,587 HB4xp67
+     - -29.5 to +0.65 ps
+
+The hold repair's message gives 82 hold buffers, but the database holds
+2,587 new HB4xp67 cells named as hold buffers. The stage's session does not
+apply the flow's list of cells not to use, which bars ``*xp*``. New and resized cells were legalized with every other cell
+locked (largest move 26.7 um), and the wires of every net on a changed
+cell, or on a cell in the 2 um bins around one, were removed:
+
+.. code-block:: text
+
+   [INFO FLW-0790] eco: 2702 cells added, 105807 cells beside changed ones, wires of 112130 nets removed
+
+That is most of the design, and detailed routing of it ran as long as a full
+route. Seventeen minutes into its first iteration, at 60% and 42.8 GB, the
+router stopped on a pin of a net whose wires had been kept:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_stream_in/g_chain\[1\].g_entry\[0\].g_half\[0\].half_data\[88\]$_DFF_P_/SE does not have access point
+   [INFO FLW-0794] eco: wires of net5375 removed for the access of u_stream_in/g_chain\[1\].g_entry\[0\].g_half\[0\].half_data\[88\]$_DFF_P_/SE, retry 1
+
+The retry starts the router again from pin access. Since the neighbour rule
+already reroutes two thirds of the nets, the next attempt should remove
+every signal wire and keep the global routes, which leaves the router no
+kept wire to block a pin; that costs a full detailed route (about 1 h 45 min
+at 8 threads).
+
 Not done
 --------
 
 The setup, hold and slew misses need cells added on the routed database,
-and the repair stage's routing part (``flow/isiro_attn/eco_route.tcl``) has
-not yet completed on the top; it now removes the wires of any net whose pin
-the router reports without access (DRT-1231) and routes again. Sign-off
-after the four-row bump plan was run for IR drop alone.
+and the routed repair above has not completed. Sign-off after the four-row
+bump plan was run for IR drop alone.

@@ -81,9 +81,10 @@ export POST_CTS_SETUP_ITERATIONS = 300
 export TOP_HOLD_CHAINS ?= 1
 
 # repair on the routed database (make top-eco)
-# Hold repair is left out until the stage's detailed routing completes with
-# new cells: after 2,651 hold buffers on run 8 it stopped on DRT-1231. The
-# stage then only joins input-less clones to their original's net.
+# Repairs that add cells are left out until the stage's detailed routing
+# completes on the top: on run 8 it stopped on DRT-1231, and on run 11 the
+# router stopped there again after the wires of 112,130 nets had been
+# removed around 2,702 new cells. By default the stage swaps Vt in place.
 export ECO_SETUP_ITERATIONS = 0
 export ECO_HOLD_REPAIR = 0
 export ECO_SLEW_REPAIR ?= 0

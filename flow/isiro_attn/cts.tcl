@@ -315,7 +315,7 @@ set_dont_touch [get_nets -quiet {tile_clock*}]
 
 source $::env(FLOW_DIR)/cts.tcl
 
-# hold chains where repair stopped (TOP_HOLD_CHAINS, off in run 10)
+# hold chains where repair stopped (TOP_HOLD_CHAINS)
 if {$::env(POST_CTS_REPAIR) && $::env(TOP_HOLD_CHAINS)} {
   source $::env(FLOW_DIR)/isiro_attn/hold_fix.tcl
   check_placement -verbose

@@ -205,8 +205,13 @@ Open:
 - Cells added on the routed top: the repair stage's routing part
   (`flow/isiro_attn/eco_route.tcl`, `ECO_SLEW_REPAIR`,
   `ECO_SETUP_ITERATIONS`, `ECO_HOLD_REPAIR`) has not completed on the top.
-  Its detailed routing stopped on a pin without an access point (DRT-1231)
-  on run 9; it now removes that net's wires and routes again.
+  A trial on run 11 repaired all slew misses, setup to -52.3 ps and hold to
+  +0.65 ps in the flow's timing, with 2,702 new cells, then removed the
+  wires of 112,130 nets around them; detailed routing stopped after 17
+  minutes on a pin without an access point (DRT-1231) of a net whose wires
+  had been kept. The stage now removes that net's wires and routes again;
+  removing every signal wire would leave no kept wire to block a pin, for
+  the time of a full detailed route (`runs/isiro_attn_route_6.rst`).
 - The top's size: 137,609 cells after synthesis against the limit of 51,000. The row
   finisher, which must finish one FP32 layer-normalized row every 8 cycles to
   keep the tiles busy, takes about 96,000 of them. The specification's
