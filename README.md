@@ -22,10 +22,11 @@ its rebuild `attn_tile_route_4` (commit 49bc678). The top `isiro_attn` is
 step with hold chains, routed without violations, and cells on paths short
 of setup swapped to SLVT in place by `make top-eco`), is streamed to GDS.
 Its full `signoff` run (`isiro_attn_final_11`, configuration of commit
-05b5846) ends in SIGNOFF FAIL with 24 checks passed; open in `signoff/pending` are slack (setup -72.9 ps, hold -21.6 ps
-at SS), slew on 23 pins, the size limit and the mutants. IR drop failed on
-VSS in that run (2.14% against 2.0%) and passes on the same database with
-four bump rows (1.31% and 1.88%, `--only ir`).
+05b5846) ends in SIGNOFF FAIL with 24 checks passed. Open in
+`signoff/pending` are slack (setup -72.9 ps, hold -21.6 ps at SS), slew on
+23 pins, the size limit and the mutants. IR drop failed on VSS in that run
+(2.14% against 2.0%) and passes on the same database with four bump rows
+(1.31% and 1.88%, `--only ir`).
 
 ## Targets and results
 
