@@ -204,7 +204,24 @@ router stopped on a pin of a net whose wires had been kept:
    [ERROR DRT-1231] Pin u_stream_in/g_chain\[1\].g_entry\[0\].g_half\[0\].half_data\[88\]$_DFF_P_/SE does not have access point
    [INFO FLW-0794] eco: wires of net5375 removed for the access of u_stream_in/g_chain\[1\].g_entry\[0\].g_half\[0\].half_data\[88\]$_DFF_P_/SE, retry 1
 
-The retry starts the router again from pin access. Since the neighbour rule
+The retry starts the router again from pin access, and routed on without
+the error, but far more slowly than a full route from global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - violations after iteration
+     - run 11, full route
+     - repair trial, retry 1
+   * - 0
+     - 67,165
+     - 102,757
+   * - 1
+     - 13,868
+     - 47,897
+
+It was still routing when the session ended, and its result is not
+recorded. Since the neighbour rule
 already reroutes two thirds of the nets, the next attempt should remove
 every signal wire and keep the global routes, which leaves the router no
 kept wire to block a pin; that costs a full detailed route (about 1 h 45 min
