@@ -19,7 +19,7 @@ TOP = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=flow/isiro_attn/config.mk WOR
 REPORT = run RUN_SCRIPT=flow/report.tcl RUN_LOG_NAME_STEM=3_report REPORT_STAGE=3_place
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-abstract tile-picture \
-        top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-picture \
+        top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-eco-route top-picture \
         check-floorplan ci-flow clean-tile clean-top
 
 # tile: each stage starts from the database that the previous one saved
@@ -103,6 +103,23 @@ top-eco:
 	$(ECO) run RUN_SCRIPT=flow/isiro_attn/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO) do-6_report do-gds
+
+# cells added on the repaired top, and every signal net routed again
+# Useful skew on the clock pins of registers short of setup, slew, setup and
+# hold repair (flow/isiro_attn/skew.tcl, flow/isiro_attn/eco_route.tcl),
+# as the variant ecor, from top-eco's database.
+ECOR_RESULTS = build/isiro_attn/results/asap7/isiro_attn/ecor
+ECOR = $(TOP) FLOW_VARIANT=ecor ECO_VT_SWAP=0 ECO_SKEW=1 ECO_SLEW_REPAIR=1 \
+  ECO_SETUP_ITERATIONS=100 ECO_HOLD_REPAIR=1 ECO_REROUTE_ALL=1
+
+top-eco-route:
+	mkdir -p $(ECOR_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(ECOR_RESULTS)/eco_start.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(ECOR_RESULTS)/eco_start.sdc
+	cp $(ECO_RESULTS)/6_final.spef $(ECOR_RESULTS)/eco_start.spef
+	$(ECOR) run RUN_SCRIPT=flow/isiro_attn/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(TOP_RESULTS)/6_final.sdc $(ECOR_RESULTS)/6_final.sdc
+	$(ECOR) do-6_report do-gds
 
 top-picture:
 	PICTURE_ODB=$(if $(filter 6_final,$(PICTURE_STAGE)),$(TOP_FINAL),$(TOP_RESULTS))/$(PICTURE_STAGE).odb PICTURE_DEF=build/isiro_attn_picture.def \

@@ -182,6 +182,20 @@ hook compares the worst setup slack of the paths that they launch and of the
 paths that they capture, and takes buffers off the gate's chain until the
 two are even or the chain is gone.
 
+On the routed top the worst setup paths still end at registers that are
+clocked early. ``u_scheduler/unit_ptr[3]`` is clocked 142 ps before the
+column's mean arrival, from which the input delay of ``sp_valid`` counts, and
+the finisher's centering registers are clocked up to 134 ps before the gated
+branch that launches ``norm_mean``. The repair stage on the routed database
+(``make top-eco-route``) therefore delays the clock of each register short of
+setup by a chain of BUFx4 ahead of its clock pin, of about 20 ps a buffer at
+SS. A register is delayed by what its setup needs, but by no more than the
+paths that it launches can give up while keeping 15 ps, nor more than its
+data pin's hold slack less 10 ps, and by four buffers at most. Registers on
+one leaf net that take the same number of buffers share a chain. Hold paths
+from the scan input and the scan enable are left to the hold repair that
+follows, since their setup slack is large.
+
 Tile budgets
 ------------
 

@@ -85,17 +85,31 @@ export TOP_HOLD_CHAINS ?= 1
 # completes on the top: on run 8 it stopped on DRT-1231, and on run 11 the
 # router stopped there again after the wires of 112,130 nets had been
 # removed around 2,702 new cells. By default the stage swaps Vt in place.
-export ECO_SETUP_ITERATIONS = 0
-export ECO_HOLD_REPAIR = 0
+export ECO_SETUP_ITERATIONS ?= 0
+export ECO_HOLD_REPAIR ?= 0
 export ECO_SLEW_REPAIR ?= 0
 # DRT-1231 retries, each after removing the wires of the net named
 export ECO_ROUTE_RETRIES = 20
+# every signal net routed again after the edits, from its guides
+export ECO_REROUTE_ALL ?= 0
+# useful skew ahead of the repairs (flow/isiro_attn/skew.tcl): registers
+# short of ECO_SKEW_TARGET get up to ECO_SKEW_MAX_STAGES buffers of about
+# ECO_SKEW_STEP ps each ahead of their clock pins, keeping
+# ECO_SKEW_OUT_KEPT ps of setup on the paths that they launch and
+# ECO_SKEW_HOLD_KEPT ps of hold at their data pins for the hold repair
+export ECO_SKEW ?= 0
+export ECO_SKEW_APPLY ?= 1
+export ECO_SKEW_TARGET = 10
+export ECO_SKEW_STEP = 20
+export ECO_SKEW_MAX_STAGES = 4
+export ECO_SKEW_OUT_KEPT = 15
+export ECO_SKEW_HOLD_KEPT = 10
 # Setup on the routed top is taken up by swapping LVT cells to SLVT, which
 # leaves placement and wires as they are (flow/isiro_attn/vt_swap.tcl). The
 # target allows for the difference between the flow's extraction and the
 # sign-off parasitics. The hold guard keeps fast cells off paths that are
 # near their hold limit at the fast corner.
-export ECO_VT_SWAP = 1
+export ECO_VT_SWAP ?= 1
 export ECO_VT_TARGET = 15
 export ECO_VT_HOLD_GUARD = 25
 export ECO_VT_HOLD_FLOOR = 12

@@ -3,6 +3,16 @@ load_design eco_start.odb eco_start.sdc
 
 # routed parasitics and the constraints of the built tree
 read_spef $::env(RESULTS_DIR)/eco_start.spef
+
+# nets that the repairs make or change are estimated from placement
+# The repair trial on run 11 had no estimate (EST-0027) and timed them
+# without wires. estimate_parasitics would replace the routed parasitics of
+# every net, and read after it they stop repair_design (EST-0104), so only
+# the source is set.
+if {$::env(ECO_SKEW) || $::env(ECO_SLEW_REPAIR) || $::env(ECO_SETUP_ITERATIONS) > 0 || $::env(ECO_HOLD_REPAIR)} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  est::set_parasitics_src placement
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -39,7 +49,7 @@ foreach inst [$block getInsts] {
 }
 
 # cells added or moved need routing again; a swap alone keeps the wires
-if {[llength $open_clones] > 0 || $::env(ECO_SLEW_REPAIR) || $::env(ECO_SETUP_ITERATIONS) > 0 || $::env(ECO_HOLD_REPAIR)} {
+if {[llength $open_clones] > 0 || $::env(ECO_SKEW) || $::env(ECO_SLEW_REPAIR) || $::env(ECO_SETUP_ITERATIONS) > 0 || $::env(ECO_HOLD_REPAIR)} {
   source $::env(FLOW_DIR)/isiro_attn/eco_route.tcl
 } else {
   utl::info FLW 792 "eco: no cells to add or move, routing kept"

@@ -9,7 +9,9 @@ foreach inst [$block getInsts] {
 
 # edits on the routed database
 remove_fillers
-global_route -start_incremental
+if {!$::env(ECO_REROUTE_ALL)} {
+  global_route -start_incremental
+}
 
 # clones join their original's input net
 set rejoined {}
@@ -23,9 +25,88 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# the flow's list of cells not to use
+# Without it, the repair trial on run 11 took HB4xp67 for hold.
+set_dont_use $::env(DONT_USE_CELLS)
+
+# useful skew ahead of the repairs
+if {$::env(ECO_SKEW)} {
+  source $::env(FLOW_DIR)/isiro_attn/skew.tcl
+}
+utl::info FLW 797 "eco: repairs start at [clock format [clock seconds] -format %H:%M:%S]"
+
 # slew, then timing repair
 if {$::env(ECO_SLEW_REPAIR)} {
   repair_design -slew_margin $::env(SLEW_MARGIN)
+}
+
+# loads split among new buffers where slew still misses
+# repair_design judges a net by the placement estimate, which on run 11 put
+# the two gain-buffer nets of u_stream_in and u_bcast_drive under the limit
+# while their routed wires gave 338 to 419 ps. Each such net's loads are
+# sorted along the column and split into groups of at most eight, each
+# driven by a BUFx12f at its centre.
+proc split_loads {net group_size name} {
+  set block [ord::get_db_block]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {int(ceil([llength $loads] / double($group_size)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x 0
+    set y 0
+    foreach member $members {
+      set x [expr {$x + [lindex $member 0]}]
+      set y [expr {$y + [lindex $member 1]}]
+    }
+    set buffer [odb::dbInst_create $block $master ${name}_$group]
+    $buffer setLocation [expr {round(double($x) / [llength $members]) / $site * $site}] [expr {round(double($y) / [llength $members])}]
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block ${name}_$group]
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+  }
+  return $groups
+}
+
+if {$::env(ECO_SLEW_REPAIR)} {
+  sta::with_output_to_variable slew_report {
+    report_check_types -max_slew -violators
+  }
+  set split_nets [dict create]
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      dict set split_nets [$net getName] $net
+    }
+  }
+  set split_count 0
+  foreach {net_name net} $split_nets {
+    set added [split_loads $net 8 slew_split_$split_count]
+    utl::info FLW 798 "eco: loads of $net_name split among $added buffers for slew"
+    incr split_count
+  }
 }
 if {$::env(ECO_SETUP_ITERATIONS) > 0} {
   repair_timing -setup -max_iterations $::env(ECO_SETUP_ITERATIONS) -skip_pin_swap -skip_gate_cloning
@@ -33,6 +114,13 @@ if {$::env(ECO_SETUP_ITERATIONS) > 0} {
 if {$::env(ECO_HOLD_REPAIR)} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
+utl::info FLW 796 "eco: edits done at [clock format [clock seconds] -format %H:%M:%S]"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_check_types -max_slew -violators -digits 1
 
 # only new and resized cells move
 # Detailed placement otherwise shifts neighbours of every new buffer, and
@@ -73,62 +161,94 @@ foreach net $rejoined {
   dict set touched [$net getName] $net
 }
 
-# nets of the new cells' neighbours
-# The first routing of run 8's repair stopped with DRT-1231 (no access point)
-# on a scan enable pin of an unchanged flip-flop beside a new hold buffer,
-# whose old wires blocked the new access. Cells within a bin of a changed
-# cell have their wires routed again too, which alone did not prevent it in
-# a test on the routed tile.
-set bin [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $bin - 1}]} {$x <= [$box xMax] / $bin + 1} {incr x} {
-    for {set y [expr {[$box yMin] / $bin - 1}]} {$y <= [$box yMax] / $bin + 1} {incr y} {
-      dict set changed $x,$y 1
+# every signal net routed again
+# The routed repair trial on run 11 kept the wires of 46,837 nets beside
+# 112,130 rerouted ones, met DRT-1231 on a kept one, and its first
+# iterations left more violations than the full route of run 11 had. Here
+# every signal net loses its wires, global routing runs afresh as in the
+# flow's own step, and detailed routing starts as on a placed database.
+# Edits made while incremental global routing was open stopped it with
+# GRT-0703 on the nets that the slew step split.
+if {$::env(ECO_REROUTE_ALL)} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
     }
   }
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {![string match CORE* [[$inst getMaster] getType]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {![dict exists $changed [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]]} {
-    continue
-  }
-  incr neighbours
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  utl::info FLW 795 "eco: $added cells added, wires of all $cleared routed signal nets removed"
+  source_env_var_if_exists FASTROUTE_TCL
+  source $::env(FLOW_DIR)/isiro_attn/global_route.tcl
+  set access_args {}
+  append_env_var access_args dbProcessNode -db_process_node 1
+  append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  pin_access {*}$access_args
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt \
+    -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+} else {
+  # nets of the new cells' neighbours
+  # The first routing of run 8's repair stopped with DRT-1231 (no access point)
+  # on a scan enable pin of an unchanged flip-flop beside a new hold buffer,
+  # whose old wires blocked the new access. Cells within a bin of a changed
+  # cell have their wires routed again too, which alone did not prevent it in
+  # a test on the routed tile.
+  set bin [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin - 1}]} {$x <= [$box xMax] / $bin + 1} {incr x} {
+      for {set y [expr {[$box yMin] / $bin - 1}]} {$y <= [$box yMax] / $bin + 1} {incr y} {
+        dict set changed $x,$y 1
+      }
     }
   }
-}
-# A pin taken off and put back marks the net for incremental global routing,
-# which gives it new guides.
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {![dict exists $changed [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]]} {
+      continue
+    }
+    incr neighbours
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
   }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    set inst [$iterm getInst]
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $inst setDoNotTouch $held
+  # A pin taken off and put back marks the net for incremental global routing,
+  # which gives it new guides.
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      set inst [$iterm getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $inst setDoNotTouch $held
+    }
   }
+  utl::info FLW 790 "eco: $added cells added, $neighbours cells beside changed ones, wires of [dict size $touched] nets removed"
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 }
-utl::info FLW 790 "eco: $added cells added, $neighbours cells beside changed ones, wires of [dict size $touched] nets removed"
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 
