@@ -6,8 +6,9 @@ CELL_LEFS = $(LEF)/asap7_tech_1x_201209.lef $(LEF)/asap7sc7p5t_28_L_1x_220121a.l
             $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 TILE_RESULTS = build/attn_tile/results/asap7/attn_tile/base
 TOP_RESULTS = build/isiro_attn/results/asap7/isiro_attn/base
-# the top's final database: eco is the repaired copy that top-eco writes
-TOP_VARIANT ?= eco
+# the top's final database: ecor is the repaired copy that top-eco-route
+# writes from top-eco's
+TOP_VARIANT ?= ecor
 TOP_FINAL = build/isiro_attn/results/asap7/isiro_attn/$(TOP_VARIANT)
 
 # Each level runs at a fixed thread count, so that its runs repeat exactly.
@@ -19,7 +20,7 @@ TOP = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=flow/isiro_attn/config.mk WOR
 REPORT = run RUN_SCRIPT=flow/report.tcl RUN_LOG_NAME_STEM=3_report REPORT_STAGE=3_place
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-abstract tile-picture \
-        top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-eco-route top-picture \
+        top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-eco-route top-eco-patch top-picture \
         check-floorplan ci-flow clean-tile clean-top
 
 # tile: each stage starts from the database that the previous one saved
@@ -120,6 +121,24 @@ top-eco-route:
 	$(ECOR) run RUN_SCRIPT=flow/isiro_attn/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(TOP_RESULTS)/6_final.sdc $(ECOR_RESULTS)/6_final.sdc
 	$(ECOR) do-6_report do-gds
+
+# a patch on the rerouted top, routed incrementally
+# Useful skew that leaves out a register's own loop, such as the register
+# file's rows_out counters, and the nets still near the slew limit, as the
+# variant ecop.
+ECOP_RESULTS = build/isiro_attn/results/asap7/isiro_attn/ecop
+ECOP = $(TOP) FLOW_VARIANT=ecop ECO_VT_SWAP=0 ECO_SKEW=1 ECO_SKEW_OWN_LOOPS=1 ECO_SKEW_HOLD_KEPT=0 ECO_SLEW_REPAIR=1 \
+  ECO_SPLIT_MARGIN=60 ECO_SPLIT_GROUP=6 ECO_SETUP_ITERATIONS=0 ECO_HOLD_REPAIR=1 HOLD_SLACK_MARGIN=5 \
+  ECO_REROUTE_ALL=0
+
+top-eco-patch:
+	mkdir -p $(ECOP_RESULTS)
+	cp $(ECOR_RESULTS)/6_final.odb $(ECOP_RESULTS)/eco_start.odb
+	cp $(ECOR_RESULTS)/6_final.sdc $(ECOP_RESULTS)/eco_start.sdc
+	cp $(ECOR_RESULTS)/6_final.spef $(ECOP_RESULTS)/eco_start.spef
+	$(ECOP) run RUN_SCRIPT=flow/isiro_attn/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(TOP_RESULTS)/6_final.sdc $(ECOP_RESULTS)/6_final.sdc
+	$(ECOP) do-6_report do-gds
 
 top-picture:
 	PICTURE_ODB=$(if $(filter 6_final,$(PICTURE_STAGE)),$(TOP_FINAL),$(TOP_RESULTS))/$(PICTURE_STAGE).odb PICTURE_DEF=build/isiro_attn_picture.def \
@@ -250,7 +269,8 @@ scan-sim:
 
 signoff:
 	$(MAKE) tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-abstract
-	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-finish $(if $(filter eco,$(TOP_VARIANT)),top-eco)
+	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-finish $(if $(filter eco ecor ecop,$(TOP_VARIANT)),top-eco) \
+	  $(if $(filter ecor ecop,$(TOP_VARIANT)),top-eco-route) $(if $(filter ecop,$(TOP_VARIANT)),top-eco-patch)
 	status=0; \
 	signoff run signoff/attn_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/isiro_attn.toml -j $(SIGNOFF_JOBS) -D variant=$(TOP_VARIANT) || status=1; \

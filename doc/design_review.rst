@@ -124,11 +124,10 @@ fault. A row marked *open* is covered by a later stage and is not yet run.
      - ``scripts/scan_sim.py`` shifts every chain of both levels, and fails on
        a cut chain; shift-mode timing of the routed tile in ``signoff``
        (``attn_tile_route_1``). The same script shifts all 16 chains of the
-       repaired top of run 11, whose tiles are all clocked (SCAN PASS). Shift
-       timing of the routed top (``isiro_attn_final_11``): setup met at every
-       corner (+19.7 ps at SS, and the same in flat timing), hold -21.6 ps at
-       SS and -14.7 ps at FF inside the stream input, as in functional mode,
-       *open*.
+       repaired and rerouted top, whose tiles are all clocked (SCAN PASS).
+       Shift timing of that top (``isiro_attn_final_12``): setup met at every
+       corner (+33.0 ps at SS), hold met at every corner (+15.1 ps at SS,
+       +4.3 ps at FF).
    * - R12
      - A 50 x 106 um tile is 392.6 rows and 925.9 sites, and its mirrored
        pins land off the M5 and M7 tracks.

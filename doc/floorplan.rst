@@ -194,7 +194,10 @@ paths that it launches can give up while keeping 15 ps, nor more than its
 data pin's hold slack less 10 ps, and by four buffers at most. Registers on
 one leaf net that take the same number of buffers share a chain. Hold paths
 from the scan input and the scan enable are left to the hold repair that
-follows, since their setup slack is large.
+follows, since their setup slack is large. Registers at the stream and bus
+ports are also held within 45 ps after the mean arrival at SS, inside the
+port skew limit of 50 ps, and a port register already past it moves back
+by one chain buffer.
 
 Tile budgets
 ------------

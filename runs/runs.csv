@@ -45,3 +45,5 @@ isiro_attn_cts_11,isiro_attn,clock tree with hold chains (trial from run 9's pla
 isiro_attn_grt_11,isiro_attn,global route,-96.6,-24191.8,-15.3,0,,
 isiro_attn_route_11,isiro_attn,detailed route and GDS (flow's timing with routed parasitics),-108.3,-20513.9,-29.5,0,0,
 isiro_attn_final_11,isiro_attn,GDS after the SLVT swap (SIGNOFF FAIL: setup; hold; slew; IR drop on VSS with three bump rows),-72.9,-3728.0,-21.6,0,0,22784.6
+isiro_attn_ecor_12,isiro_attn,routed repair of run 11 before rerouting (flow's timing with routed parasitics; skew; slew; setup and hold repair),-62.4,-685.4,15.0,,,
+isiro_attn_final_12,isiro_attn,GDS after the routed repair and a full reroute (SIGNOFF FAIL: setup; slew; port skew),-49.1,-485.2,4.3,0,0,23030.1

@@ -23,9 +23,10 @@ stage = "layout"
 reason = "scan chains, and the tiles' scan inputs that they thread, are stitched by the flow after placement; the tiles' own equivalence shows that their scan inputs reach no register with scan_en low"
 
 [vars]
-# the repaired copy of the routed database, or the routed database itself
-# (-D variant=base); an earlier stage for checks that need no routing
-variant = "eco"
+# the routed database with the repair stage's cells, routed again (ecor); the
+# SLVT-swapped copy (eco) or the routed database itself (base) with -D;
+# an earlier stage for checks that need no routing
+variant = "ecor"
 stage = "6_final"
 tile = "build/attn_tile/results/asap7/attn_tile/base"
 

@@ -90,8 +90,11 @@ export ECO_HOLD_REPAIR ?= 0
 export ECO_SLEW_REPAIR ?= 0
 # DRT-1231 retries, each after removing the wires of the net named
 export ECO_ROUTE_RETRIES = 20
-# every signal net routed again after the edits, from its guides
+# every signal net routed again after the edits, from a fresh global route
 export ECO_REROUTE_ALL ?= 0
+# nets split for slew: within this many ps of the limit, groups of this size
+export ECO_SPLIT_MARGIN ?= 0
+export ECO_SPLIT_GROUP ?= 8
 # useful skew ahead of the repairs (flow/isiro_attn/skew.tcl): registers
 # short of ECO_SKEW_TARGET get up to ECO_SKEW_MAX_STAGES buffers of about
 # ECO_SKEW_STEP ps each ahead of their clock pins, keeping
@@ -104,6 +107,12 @@ export ECO_SKEW_STEP = 20
 export ECO_SKEW_MAX_STAGES = 4
 export ECO_SKEW_OUT_KEPT = 15
 export ECO_SKEW_HOLD_KEPT = 10
+# registers at these ports stay within ECO_SKEW_PORT_LIMIT ps after the
+# mean clock arrival at SS
+export ECO_SKEW_PORTS = sp_* me_* apb_p*
+export ECO_SKEW_PORT_LIMIT = 45
+# hold room counted without the register's own loop
+export ECO_SKEW_OWN_LOOPS ?= 0
 # Setup on the routed top is taken up by swapping LVT cells to SLVT, which
 # leaves placement and wires as they are (flow/isiro_attn/vt_swap.tcl). The
 # target allows for the difference between the flow's extraction and the

@@ -9,9 +9,6 @@ foreach inst [$block getInsts] {
 
 # edits on the routed database
 remove_fillers
-if {!$::env(ECO_REROUTE_ALL)} {
-  global_route -start_incremental
-}
 
 # clones join their original's input net
 set rejoined {}
@@ -33,7 +30,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 if {$::env(ECO_SKEW)} {
   source $::env(FLOW_DIR)/isiro_attn/skew.tcl
 }
-utl::info FLW 797 "eco: repairs start at [clock format [clock seconds] -format %H:%M:%S]"
+utl::info FLW 807 "eco: repairs start at [clock format [clock seconds] -format %H:%M:%S]"
 
 # slew, then timing repair
 if {$::env(ECO_SLEW_REPAIR)} {
@@ -44,8 +41,10 @@ if {$::env(ECO_SLEW_REPAIR)} {
 # repair_design judges a net by the placement estimate, which on run 11 put
 # the two gain-buffer nets of u_stream_in and u_bcast_drive under the limit
 # while their routed wires gave 338 to 419 ps. Each such net's loads are
-# sorted along the column and split into groups of at most eight, each
-# driven by a BUFx12f at its centre.
+# sorted along the column and split into groups of at most
+# ECO_SPLIT_GROUP, each driven by a BUFx12f at its centre. Nets within
+# ECO_SPLIT_MARGIN ps of the limit are split too, since the routed repair
+# of run 11 left 383 ps on a split net whose estimate had been under it.
 proc split_loads {net group_size name} {
   set block [ord::get_db_block]
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -84,9 +83,11 @@ proc split_loads {net group_size name} {
 }
 
 if {$::env(ECO_SLEW_REPAIR)} {
+  set_max_transition [expr {320 - $::env(ECO_SPLIT_MARGIN)}] [current_design]
   sta::with_output_to_variable slew_report {
     report_check_types -max_slew -violators
   }
+  set_max_transition 320 [current_design]
   set split_nets [dict create]
   foreach line [split $slew_report "\n"] {
     if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
@@ -103,8 +104,8 @@ if {$::env(ECO_SLEW_REPAIR)} {
   }
   set split_count 0
   foreach {net_name net} $split_nets {
-    set added [split_loads $net 8 slew_split_$split_count]
-    utl::info FLW 798 "eco: loads of $net_name split among $added buffers for slew"
+    set added [split_loads $net $::env(ECO_SPLIT_GROUP) slew_split_$::env(FLOW_VARIANT)_$split_count]
+    utl::info FLW 808 "eco: loads of $net_name split among $added buffers for slew"
     incr split_count
   }
 }
@@ -114,7 +115,7 @@ if {$::env(ECO_SETUP_ITERATIONS) > 0} {
 if {$::env(ECO_HOLD_REPAIR)} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
-utl::info FLW 796 "eco: edits done at [clock format [clock seconds] -format %H:%M:%S]"
+utl::info FLW 806 "eco: edits done at [clock format [clock seconds] -format %H:%M:%S]"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -167,8 +168,6 @@ foreach net $rejoined {
 # iterations left more violations than the full route of run 11 had. Here
 # every signal net loses its wires, global routing runs afresh as in the
 # flow's own step, and detailed routing starts as on a placed database.
-# Edits made while incremental global routing was open stopped it with
-# GRT-0703 on the nets that the slew step split.
 if {$::env(ECO_REROUTE_ALL)} {
   set cleared 0
   foreach net [$block getNets] {
@@ -181,7 +180,7 @@ if {$::env(ECO_REROUTE_ALL)} {
       incr cleared
     }
   }
-  utl::info FLW 795 "eco: $added cells added, wires of all $cleared routed signal nets removed"
+  utl::info FLW 805 "eco: $added cells added, wires of all $cleared routed signal nets removed"
   source_env_var_if_exists FASTROUTE_TCL
   source $::env(FLOW_DIR)/isiro_attn/global_route.tcl
   set access_args {}
@@ -230,7 +229,9 @@ if {$::env(ECO_REROUTE_ALL)} {
     }
   }
   # A pin taken off and put back marks the net for incremental global routing,
-  # which gives it new guides.
+  # which gives it new guides. The edits come before incremental routing is
+  # opened, since edits made while it was open stopped it with GRT-0703.
+  global_route -start_incremental
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

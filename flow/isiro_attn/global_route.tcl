@@ -17,4 +17,4 @@ foreach net [$block getNets] {
   $net setNonDefaultRule NULL
   incr dropped
 }
-utl::info FLW 780 "clock: double spacing dropped on $dropped nets behind clock gates"
+utl::info FLW 809 "clock: double spacing dropped on $dropped nets behind clock gates"

@@ -41,7 +41,37 @@ proc skew_worst {pins property} {
   return $worst
 }
 
+# hold at the data pin from other registers
+# A register's own loop, such as a counter's increment, keeps its hold
+# slack when the register's clock moves, since launch and capture move
+# together.
+proc skew_hold_from_others {inst} {
+  set name [get_full_name $inst]
+  set items {}
+  foreach path [find_timing_paths -to [get_pins $name/D] -path_delay min \
+                  -group_path_count 20 -endpoint_path_count 20 -unique_paths_to_endpoint] {
+    lappend items [list [get_property $path startpoint] [get_property $path slack]]
+  }
+  set worst 1e9
+  set last 1e9
+  foreach item $items {
+    lassign $item start slack
+    set last $slack
+    if {$start in {NULL {}}} {
+      continue
+    }
+    if {![$start is_top_level_port] && [get_full_name [$start instance]] eq $name} {
+      continue
+    }
+    set worst [expr {min($worst, $slack)}]
+  }
+  # only its own loop among the paths read: the next one is no worse
+  return [expr {min($worst, $last)}]
+}
+
 # a chain of count buffers from net to the given clock pins
+# Names carry the flow variant, since a second repair on a repaired
+# database would otherwise meet the first one's names.
 proc skew_chain {net iterms count name} {
   set block [ord::get_db_block]
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -76,6 +106,87 @@ proc skew_chain {net iterms count name} {
   }
 }
 
+# port registers stay within the port skew limit of the mean arrival
+# Sign-off judges the registers at the interface ports against the mean
+# clock arrival (50 ps). The routed repair of run 11 delayed
+# u_stream_in/span[2] to 61.8 ps after it at SS.
+lassign [::clock_arrival::measure clk] skew_clock skew_latency skew_mean
+set skew_mean_slow [sta::time_sta_ui [dict get $skew_mean slow]]
+set skew_port_regs [dict create]
+set skew_inputs {}
+set skew_outputs {}
+foreach port [get_ports $::env(ECO_SKEW_PORTS)] {
+  if {[get_property $port direction] eq "input"} {
+    lappend skew_inputs $port
+  } else {
+    lappend skew_outputs $port
+  }
+}
+foreach pin [get_fanout -from $skew_inputs -endpoints_only -flat] {
+  if {![$pin is_top_level_port]} {
+    dict set skew_port_regs [get_full_name [$pin instance]] 1
+  }
+}
+foreach pin [get_fanin -to $skew_outputs -startpoints_only -flat] {
+  if {![$pin is_top_level_port]} {
+    dict set skew_port_regs [get_full_name [$pin instance]] 1
+  }
+}
+utl::info FLW 818 "skew: [dict size $skew_port_regs] port registers, mean clock arrival [format %.1f $skew_mean_slow] ps at SS"
+proc skew_latency {inst} {
+  sta::worst_slack_cmd max
+  set pin [get_pins [get_full_name $inst]/CLK]
+  set corners [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $corners clk slow]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $corners clk slow]]
+}
+
+# port registers already past the limit go back one chain buffer at a time
+set skew_pulled 0
+foreach name [dict keys $skew_port_regs] {
+  set inst [get_cells -quiet $name]
+  if {$inst eq "" || [get_pins -quiet $name/CLK] eq ""} {
+    continue
+  }
+  for {set step 0} {$step < $skew_max_stages} {incr step} {
+    set latency [skew_latency $inst]
+    if {$latency eq "" || $latency <= $skew_mean_slow + $::env(ECO_SKEW_PORT_LIMIT)} {
+      break
+    }
+    set clock_iterm [sta::sta_to_db_pin [get_pins $name/CLK]]
+    set driver [[$clock_iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match skew_* [[$driver getInst] getName]]} {
+      break
+    }
+    set upstream [[[$driver getInst] findITerm A] getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $upstream
+    incr skew_pulled
+    sta::arrivals_invalid
+    utl::info FLW 817 [format "skew: %s back by one buffer, %.1f ps after the mean at SS" $name [expr {$latency - $skew_mean_slow}]]
+  }
+}
+set skew_removed 1
+while {$skew_removed} {
+  set skew_removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match skew_* [$inst getName]]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL" || [$out getITermCount] == 1} {
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL"} {
+        odb::dbNet_destroy $out
+      }
+      incr skew_removed
+    }
+  }
+}
+utl::info FLW 819 "skew: $skew_pulled clock pins moved back"
+
 set skew_regs 0
 set skew_buffers 0
 set skew_chains 0
@@ -84,6 +195,8 @@ for {set round 0} {$round < 2} {incr round} {
     -slack_max $skew_target]
   # clock net -> stage count -> clock pins
   set groups [dict create]
+  set nets [dict create]
+  set seen [dict create]
   set limited 0
   set none 0
   # the path ends are read before any other query, which frees them
@@ -107,9 +220,19 @@ for {set round 0} {$round < 2} {incr round} {
     set out [skew_worst [skew_pins $inst output] slack_max]
     # hold at the data pin only: scan input and enable paths have setup
     # to spare for the hold repair that follows
-    set hold [skew_worst [get_pins -quiet [get_full_name $inst]/D] slack_min]
+    if {$::env(ECO_SKEW_OWN_LOOPS)} {
+      set hold [skew_hold_from_others $inst]
+    } else {
+      set hold [skew_worst [get_pins -quiet [get_full_name $inst]/D] slack_min]
+    }
     set need [expr {$skew_target - $slack}]
     set room [expr {min($out - $skew_out_kept, $hold - $skew_hold_kept)}]
+    if {[dict exists $skew_port_regs [get_full_name $inst]]} {
+      set latency [skew_latency $inst]
+      if {$latency ne ""} {
+        set room [expr {min($room, $skew_mean_slow + $::env(ECO_SKEW_PORT_LIMIT) - $latency)}]
+      }
+    }
     set stages [expr {min(int(ceil($need / $skew_step)), int(floor($room / $skew_step)), $skew_max_stages)}]
     if {$stages < int(ceil($need / $skew_step))} {
       incr limited
@@ -117,7 +240,7 @@ for {set round 0} {$round < 2} {incr round} {
     if {$stages < 1} {
       incr none
       if {$round == 0} {
-        utl::info FLW 772 [format "skew: %s no room (setup %.1f, outputs %.1f, hold at D %.1f)" \
+        utl::info FLW 812 [format "skew: %s no room (setup %.1f, outputs %.1f, hold at D %.1f)" \
           [get_full_name $pin] $slack $out $hold]
       }
       continue
@@ -127,6 +250,11 @@ for {set round 0} {$round < 2} {incr round} {
     if {$net eq "NULL"} {
       continue
     }
+    if {[dict exists $seen [$db_pin getName]]} {
+      continue
+    }
+    dict set seen [$db_pin getName] 1
+    dict set nets [$net getName] $net
     dict lappend groups [$net getName] [list $stages $db_pin [get_full_name $pin] $slack $out $hold]
   }
   set regs 0
@@ -135,7 +263,7 @@ for {set round 0} {$round < 2} {incr round} {
     foreach member $members {
       lassign $member stages db_pin name slack out hold
       if {$round == 0} {
-        utl::info FLW 773 [format "skew: %s on %s, %d stages (setup %.1f, outputs %.1f, hold at D %.1f)" \
+        utl::info FLW 813 [format "skew: %s on %s, %d stages (setup %.1f, outputs %.1f, hold at D %.1f)" \
           $name $net_name $stages $slack $out $hold]
       }
       dict lappend by_stages $stages $db_pin
@@ -143,21 +271,21 @@ for {set round 0} {$round < 2} {incr round} {
     if {!$skew_apply} {
       continue
     }
-    set net [[ord::get_db_block] findNet $net_name]
+    set net [dict get $nets $net_name]
     foreach {stages iterms} $by_stages {
-      skew_chain $net $iterms $stages skew_${round}_$skew_chains
+      skew_chain $net $iterms $stages skew_$::env(FLOW_VARIANT)_${round}_$skew_chains
       incr skew_chains
       incr skew_buffers $stages
       incr regs [llength $iterms]
     }
   }
   incr skew_regs $regs
-  utl::info FLW 774 "skew: round $round, [llength $items] endpoints under $skew_target ps, $regs registers delayed, $limited limited by room, $none without room"
+  utl::info FLW 814 "skew: round $round, [llength $items] endpoints under $skew_target ps, $regs registers delayed, $limited limited by room, $none without room"
   if {!$skew_apply || $regs == 0} {
     break
   }
   sta::arrivals_invalid
-  utl::info FLW 775 [format "skew: after round %d, setup %.1f ps, hold %.1f ps" $round \
+  utl::info FLW 815 [format "skew: after round %d, setup %.1f ps, hold %.1f ps" $round \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
-utl::info FLW 776 "skew: $skew_regs registers delayed by $skew_buffers buffers in $skew_chains chains"
+utl::info FLW 816 "skew: $skew_regs registers delayed by $skew_buffers buffers in $skew_chains chains"

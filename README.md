@@ -18,15 +18,15 @@ The picture is the routed tile at its outline of 58.752 x 141.21 um (run
 The tile `attn_tile` is **signed off**: `signoff run` gives SIGNOFF PASS on
 run `attn_tile_route_3` (commit c3bdb81), and again, with the same figures, on
 its rebuild `attn_tile_route_4` (commit 49bc678). The top `isiro_attn` is
-**not signed off**. Its latest build, run 11 (run 9's placement, the tree
-step with hold chains, routed without violations, and cells on paths short
-of setup swapped to SLVT in place by `make top-eco`), is streamed to GDS.
-Its full `signoff` run (`isiro_attn_final_11`, configuration of commit
-05b5846) ends in SIGNOFF FAIL with 24 checks passed. Open in
-`signoff/pending` are slack (setup -72.9 ps, hold -21.6 ps at SS), slew on
-23 pins, the size limit and the mutants. IR drop failed on VSS in that run
-(2.14% against 2.0%) and passes on the same database with four bump rows
-(1.31% and 1.88%, `--only ir`).
+**not signed off**. Its latest build is run 11 (run 9's placement, the
+tree step with hold chains, routed without violations, cells on paths short
+of setup swapped to SLVT in place by `make top-eco`), repaired with 3,118
+added cells and routed again from scratch by `make top-eco-route` (variant
+`ecor`, commit 3a5b22d). Its full `signoff` run (`isiro_attn_final_12`)
+ends in SIGNOFF FAIL with 24 checks passed, DRC, LVS, IR drop and hold among
+them. It fails the port skew limit on 2 of 514 port registers (61.8 ps
+against 50 ps), and open in `signoff/pending` are setup (-49.1 ps at SS on
+38 endpoints), slew on 5 pins, the size limit and the mutants.
 
 ## Targets and results
 
@@ -34,11 +34,14 @@ Tile figures come from the sign-off run of `attn_tile_route_3` (flow of
 commit 6d3f054, RTL and views as committed in c3bdb81), repeated exactly by
 `attn_tile_route_4`. Top figures come from run 11: run 9's placement (flow
 of commit f602b75 on the RTL of the freeze) taken through the tree step with
-hold chains (commit 0adf9d5), routed, and repaired in place by the SLVT swap
-(commit 05b5846). The flow's own figures after the tree and at global route
-are run 11's, and the sign-off figures are those of `isiro_attn_final_11`
-on the repaired database. Run 10's figures are in
-`runs/isiro_attn_route_5.rst`, run 9's in `runs/isiro_attn_route_4.rst`.
+hold chains (commit 0adf9d5), routed, repaired in place by the SLVT swap
+(commit 05b5846), then repaired with cells and routed again (commit
+3a5b22d). The flow's own figures after the tree and at global route are run
+11's, and the sign-off figures are those of `isiro_attn_final_12` on the
+rerouted database (`runs/isiro_attn_route_7.rst`), with run 11's before the
+reroute (`isiro_attn_final_11`, `runs/isiro_attn_route_6.rst`). Run 10's
+figures are in `runs/isiro_attn_route_5.rst`, run 9's in
+`runs/isiro_attn_route_4.rst`.
 Bench, coverage and mutant figures of the top come from CI and from the same
 sign-off run.
 
@@ -47,27 +50,30 @@ sign-off run.
 | core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | tile routed: +12.0 ps | `attn_tile_route_3`, `attn_tile_route_4` |
 | | | top placed, ideal clocks: -27.4 ps (open) | `isiro_attn_place_9` |
 | | | top after its tree, repair and hold chains: -56.5 ps (open) | `isiro_attn_cts_11` |
-| | | top routed, sign-off after the SLVT swap: -72.9 ps at SS on 148 endpoints, `sp_valid` into the scheduler, then the row finisher (open); +101.9 ps at TT, +186.4 ps at FF | `isiro_attn_final_11` |
-| | | flat, both levels: -66.5 ps at SS, row finisher (open) | `make flat-timing` on `isiro_attn_final_11` |
+| | | top routed, sign-off after the SLVT swap: -72.9 ps at SS on 148 endpoints | `isiro_attn_final_11` |
+| | | top repaired and routed again, sign-off: -49.1 ps at SS on 38 endpoints, `me_ready` into the register file's `rows_out` counters (open); +115.4 ps at TT, +202.2 ps at FF | `isiro_attn_final_12` |
+| | | flat, both levels: -18.8 ps at SS, row finisher (open) | `make flat-timing` on `isiro_attn_final_12` |
 | hold at FF, 8 ps | met | tile routed: +3.8 ps | `attn_tile_route_3` |
 | | | top after its tree, repair and hold chains: +0.2 ps | `isiro_attn_cts_11` |
-| | | top routed, sign-off: -14.7 ps at FF on 41 endpoints, -21.6 ps at SS, inside the stream input (open) | `isiro_attn_final_11` |
-| | | flat, both levels: -14.7 ps at FF (open) | `make flat-timing` on `isiro_attn_final_11` |
-| shift mode, 100 MHz | met | tile routed: setup +5.56 ns, hold +3.8 ps; top routed: setup +19.7 ps at SS (flat: +19.7 ps), hold as in functional mode (open); all 24 chains shift on the routed databases | `attn_tile_route_3`, `isiro_attn_final_11`, `make scan-sim` |
+| | | top routed, sign-off after the SLVT swap: -14.7 ps at FF, -21.6 ps at SS | `isiro_attn_final_11` |
+| | | top repaired and routed again, sign-off: +4.3 ps at FF, +8.7 ps at TT, +15.1 ps at SS | `isiro_attn_final_12` |
+| | | flat, both levels: +3.1 ps at FF | `make flat-timing` on `isiro_attn_final_12` |
+| shift mode, 100 MHz | met | tile routed: setup +5.56 ns, hold +3.8 ps; top repaired and routed again: setup +33.0 ps at SS (flat: +33.0 ps), hold as in functional mode; all 24 chains shift on the routed databases | `attn_tile_route_3`, `isiro_attn_final_12`, `make scan-sim` |
 | throughput, every tile busy | 16 query-key pairs per 8 cycles | 16.00 (`busy_pairs_per_8_cycles`), 19,600 cycles | top bench, `+test=workload` |
 | tile size | about 28,000 cells | 34,174 cells after synthesis (`BIAS_DEPTH` = 16), 41,098 placed | `attn_tile_route_3` |
-| top size | about 17,000 cells | 137,609 cells after synthesis (open) | `isiro_attn_final_11` |
-| SLVT share | at most 25% per level | tile 0.1%, top 2.7% placed and 6.7% after the SLVT swap | `scripts/check_floorplan.py` on `attn_tile_route_3`, run 9's placement and `isiro_attn_final_11` |
+| top size | about 17,000 cells | 137,609 cells after synthesis (open) | `isiro_attn_final_12` |
+| SLVT share | at most 25% per level | tile 0.1%, top 2.7% placed and 6.7% after the repairs | `scripts/check_floorplan.py` on `attn_tile_route_3`, run 9's placement and `isiro_attn_final_12` |
 | mutants caught | 26 of 30, 14 of 20 in control | tile 28 of 30 and 17 of 20; top 25 of 30 (open) and 14 of 20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | tile 98.8% and 98.8%, top 100% and 100% | `signoff --only coverage` |
 | starting utilization | 58% | tile 57.9%, column 57.6% | `attn_tile_synth_2`, `isiro_attn_synth_3` |
-| utilization after placement | | tile 66.4%, column 60.1% placed and 65.3% routed | `attn_tile_route_3`, `isiro_attn_place_9`, `isiro_attn_final_11` |
-| routing | clean | tile: 0 router and 0 DRC violations; top: 0 router violations, DRC clean, LVS clean | `attn_tile_route_3`, `isiro_attn_final_11` |
-| outline | strip of about 8:1 | 1,203.174 x 150.12 um, 8.01:1; die 180,620 um2, core 179,906 um2 | `isiro_attn_final_11` |
+| utilization after placement | | tile 66.4%, column 60.1% placed and 66.0% routed | `attn_tile_route_3`, `isiro_attn_place_9`, `isiro_attn_final_12` |
+| routing | clean | tile: 0 router and 0 DRC violations; top: 0 router violations, DRC clean, LVS clean | `attn_tile_route_3`, `isiro_attn_final_12` |
+| outline | strip of about 8:1 | 1,203.174 x 150.12 um, 8.01:1; die 180,620 um2, core 179,906 um2 | `isiro_attn_final_12` |
 | channels between tiles | at most 10 um | 1.728 um | floorplan |
 | routing layers | tile M1-M6, top M1-M7 | set in the flow, held by the floorplan check | floorplan |
-| static IR drop | 3% in all (tile 1.0%, top 2.0%) | tile 0.188% from its pins; top 1.31% on VDD and 1.88% on VSS from 56 bumps a supply in four rows (1.94% and 2.14% from 42 in three rows, open in the full run) | `attn_tile_route_3`, `isiro_attn_final_11` and `--only ir` on its database |
-| power | | tile 10.51 mW at TT on its workload; top 192.12 mW at TT on its workload (16 tiles at 10.51 mW each and 23.96 mW of the top's own cells) | `attn_tile_route_3`, `isiro_attn_final_11` |
+| static IR drop | 3% in all (tile 1.0%, top 2.0%) | tile 0.188% from its pins; top 1.32% on VDD and 1.87% on VSS from 56 bumps a supply in four rows | `attn_tile_route_3`, `isiro_attn_final_12` |
+| power | | tile 10.51 mW at TT on its workload; top 192.39 mW at TT on its workload (16 tiles at 10.51 mW each and 24.23 mW of the top's own cells) | `attn_tile_route_3`, `isiro_attn_final_12` |
+| port skew | registers at ports within 50 ps of the mean clock arrival | top: 2 of 514 port registers over, 61.8 ps at SS (open) | `isiro_attn_final_12` |
 
 ## Building and testing
 
@@ -90,11 +96,13 @@ the synthesized top.
 The flow is run by stage, each from the database of the one before:
 
     make tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-abstract
-    make top-synth top-floorplan top-place top-cts top-route top-finish top-eco
+    make top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-eco-route
 
-`top-eco` repairs the routed top as a flow variant of its own (`eco`),
-which is the database that sign-off judges (`-D variant=base` for the
-routed one).
+`top-eco` repairs the routed top in place as a flow variant of its own
+(`eco`), and `top-eco-route` adds cells to that copy and routes it again
+(`ecor`), which is the database that sign-off judges (`-D variant=eco` or
+`-D variant=base` for the earlier ones). `top-eco-patch` patches `ecor`
+with incremental routing (`ecop`).
 
 `make signoff` runs all of these from a clean checkout, then `signoff run`
 on both levels and the project's own checks, which are also targets of
@@ -163,7 +171,7 @@ Closed:
   hold misses that repair after the tree leaves (`hold_fix.tcl`): the
   scratchpad inputs, at -95.9 ps in run 10's sign-off, no longer miss.
 - The scan shift simulation passes on all 8 chains of the routed tile and
-  all 16 of run 11's repaired top, and fails on a cut chain.
+  all 16 of the rerouted top, and fails on a cut chain.
 - The top to GDS: runs 8 to 11 routed in detail without violations (run
   11: 19 iterations, 1 h 45 min, 47.2 GB at 8 threads), the tile GDS
   merged, and a full `signoff` run on each. Run 11 is then repaired on its
@@ -175,50 +183,58 @@ Closed:
   them DRC, LVS against the database, routing, clocks, equivalence with the
   synthesized netlist and with the RTL, the gate-level bench with its
   latency check, crossings and power (`runs/isiro_attn_route_6.rst`).
+- Cells added on the routed top (`make top-eco-route`, variant `ecor`,
+  `runs/isiro_attn_route_7.rst`): useful skew on 191 registers clocked
+  early (`flow/isiro_attn/skew.tcl`), slew repair with the gain-buffer nets
+  split, setup repair and hold repair at a margin of 15 ps, 3,118 cells in
+  all; then every signal net routed again, clean in 22 iterations and 2 h 1
+  min. Sign-off on it (`isiro_attn_final_12`): hold met at every corner
+  (+15.1 ps at SS, +4.3 ps at FF), setup from -72.9 to -49.1 ps at SS and
+  from 148 to 38 endpoints, slew misses from 23 pins to 5, with DRC, LVS,
+  routing, IR drop and 20 other checks passed.
 - IR drop of the top from 56 bumps a supply in four rows 37.5 um apart
-  (`scripts/power_sources.tcl`, `doc/floorplan.rst`): 1.31% on VDD and
-  1.88% on VSS on run 11's repaired database (`--only ir`). The full run,
-  with three rows, read 2.14% on VSS at the column's north edge, where the
-  hold chains of the scratchpad inputs stand.
+  (`scripts/power_sources.tcl`, `doc/floorplan.rst`): 1.32% on VDD and
+  1.87% on VSS in the full run on the rerouted database. Three rows had read
+  2.14% on VSS at the column's north edge (`isiro_attn_final_11`).
 - Flat timing across both levels runs on one SPEF in which every net across
-  a tile edge is joined from its pieces, and fails on a missing one. On run
-  11 it reads setup -66.5 ps at SS and hold -14.7 ps at FF in functional
-  mode, and in shift mode setup +19.7 ps at SS, as sign-off does, since it
-  now holds scan enable at the scan flops rather than at the port, where
-  it also held every clock gate's SE and left the gated registers untimed.
+  a tile edge is joined from its pieces, and fails on a missing one. On the
+  rerouted top it reads setup -18.8 ps at SS in functional mode (the row
+  finisher) and +33.0 ps in shift mode, and hold +3.1 ps at FF in both. Shift mode holds scan enable at the scan
+  flops rather than at the port, where it also held every clock gate's SE
+  and left the gated registers untimed.
 - RTL freeze at commit 902e251, with the outlines of both levels
   (`doc/spec.rst`).
 
 Open:
 
-- The top's setup at SS on run 11 after the SLVT swap: -72.9 ps on 148
-  endpoints (TT +101.9 ps, FF +186.4 ps; flat -66.5 ps). The worst path,
-  `sp_valid` into `u_scheduler/unit_ptr[3]`, is SLVT from end to end: its
-  input delay counts from the column's mean clock arrival, the capturing
-  register is clocked 142 ps before it, and one INVx4 drives 59 loads. The
-  row finisher's centering adders follow at about -66 ps, where LVT cells
-  that also carry short paths were kept for hold.
-- The top's hold on run 11: -21.6 ps at SS, -10.1 ps at TT and -14.7 ps at
-  FF on 44, 24 and 41 endpoints inside `u_stream_in`, between registers on
-  different branches of the tree that were within the hold chains' margin
-  after the tree step and fell in routing. Slew on 23 pins (419.0 ps at SS),
-  two nets of BUFx24 gain buffers with 24 and 35 loads over 110 um.
-- Cells added on the routed top: the repair stage's routing part
-  (`flow/isiro_attn/eco_route.tcl`, `ECO_SLEW_REPAIR`,
-  `ECO_SETUP_ITERATIONS`, `ECO_HOLD_REPAIR`) has not completed on the top.
-  A trial on run 11 repaired all slew misses, setup to -52.3 ps and hold to
-  +0.65 ps in the flow's timing, with 2,702 new cells, then removed the
-  wires of 112,130 nets around them; detailed routing stopped after 17
-  minutes on a pin without an access point (DRT-1231) of a net whose wires
-  had been kept. The stage now removes that net's wires and routes again;
-  removing every signal wire would leave no kept wire to block a pin, for
-  the time of a full detailed route (`runs/isiro_attn_route_6.rst`).
+- The top's setup at SS on the rerouted database (`isiro_attn_final_12`):
+  -49.1 ps on 38 endpoints, 0.49 ns in all (TT +115.4 ps, FF +202.2 ps;
+  flat -18.8 ps in the row finisher). The worst paths run from `me_ready` into the
+  register file's `rows_out` counters. Their input delay counts from a
+  reference register clocked at 1,074.1 ps (its late arrival), the counters
+  are clocked at 950.7 ps after one skew buffer, and a hold buffer that the
+  repair put after the first gate of `me_ready`, on a branch that short
+  paths share, takes 42.6 ps.
+- Slew on 5 pins at SS (383.4 ps): a third BUFx24 gain-buffer net in
+  `u_stream_in` with 44 loads, which the flow's estimate kept under the
+  limit, and `u_bcast_drive/query_valid[1]/D`.
+- Port skew: the useful skew delayed `u_stream_in/span[2]` and
+  `u_scheduler/unit_ptr[1]` to 61.8 and 50.3 ps after the mean clock
+  arrival (SS and TT), against 50 ps. The skew step now keeps port registers
+  within 45 ps at SS and moves those past it back by one chain buffer.
+- A patch on the rerouted top for these three (`make top-eco-patch`,
+  variant `ecop`: the port registers moved back, a second skew buffer on
+  the `rows_out` counters, the slew nets split, incremental routing) was
+  running when this was written; its result is not recorded.
 - The top's size: 137,609 cells after synthesis against the limit of 51,000. The row
   finisher, which must finish one FP32 layer-normalized row every 8 cycles to
   keep the tiles busy, takes about 96,000 of them. The specification's
   17,000 cells for the top do not provide for it (`signoff/pending`).
 - The top's mutants: 25 of 30 caught against 26; the five survivors change
   no port, and the check's proof that would set them aside still reports the
-  design too large with `signoff` 1.6d, tried again in `isiro_attn_final_11`
+  design too large with `signoff` 1.6d, tried again in `isiro_attn_final_12`
   (`signoff/pending`).
-- `make signoff` from a clean checkout has not been run.
+- `make signoff` from a clean checkout has not been run. From the stage
+  times on record (the top's detailed routing alone 1 h 45 min to 2 h, the
+  routed repair 2 h 45 min, sign-off 70 min) it takes longer than one
+  working session on this machine.
