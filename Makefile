@@ -21,38 +21,58 @@ REPORT = run RUN_SCRIPT=flow/report.tcl RUN_LOG_NAME_STEM=3_report REPORT_STAGE=
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-abstract tile-picture \
         top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-eco-route top-eco-patch top-picture \
-        check-floorplan ci-flow clean-tile clean-top
+        top-eco-run top-eco-route-run top-eco-patch-run check-floorplan ci-flow clean-tile clean-top
+
+# A stage runs again only when the content of its inputs, its command or a
+# stage that it follows has changed (scripts/stage.py, stamps in
+# build/stamps), so that make signoff takes up where an earlier run stopped.
+# The repair stages' scripts are inputs of those stages alone.
+STAGE = $(PYTHON) scripts/stage.py
+PICTURE_SCRIPTS = flow/picture.py flow/picture.tcl
+ECO_SCRIPTS = flow/isiro_attn/eco.tcl flow/isiro_attn/eco_route.tcl flow/isiro_attn/skew.tcl \
+              flow/isiro_attn/vt_swap.tcl
+TILE_INPUTS = --inputs rtl constraints flow --exclude flow/isiro_attn $(PICTURE_SCRIPTS) \
+              constraints/isiro_attn_flow.sdc constraints/isiro_attn_func.sdc constraints/isiro_attn_shift.sdc
+TOP_INPUTS = --inputs rtl constraints flow --exclude $(PICTURE_SCRIPTS) $(ECO_SCRIPTS)
+ECO_INPUTS = --inputs rtl constraints flow --exclude $(PICTURE_SCRIPTS)
 
 # tile: each stage starts from the database that the previous one saved
 # Synthesis also takes the copy of the constraints that later stages read, so
 # a change to constraints/ needs a new synthesis.
 tile-synth:
-	$(TILE) do-yosys-canonicalize do-yosys do-1_synth
+	$(STAGE) tile-synth $(TILE_INPUTS) --outputs $(TILE_RESULTS)/1_synth.odb -- \
+	  $(TILE) do-yosys-canonicalize do-yosys do-1_synth
 
 tile-floorplan:
-	$(TILE) do-floorplan
+	$(STAGE) tile-floorplan --after tile-synth $(TILE_INPUTS) --outputs $(TILE_RESULTS)/2_floorplan.odb -- \
+	  $(TILE) do-floorplan
 
 tile-place:
-	$(TILE) do-place
-	$(TILE) $(REPORT)
+	$(STAGE) tile-place --after tile-floorplan $(TILE_INPUTS) --outputs $(TILE_RESULTS)/3_place.odb -- \
+	  sh -c '$(TILE) do-place && $(TILE) $(REPORT)'
 
 tile-cts:
-	$(TILE) do-cts
+	$(STAGE) tile-cts --after tile-place $(TILE_INPUTS) --outputs $(TILE_RESULTS)/4_cts.odb -- \
+	  $(TILE) do-cts
 
 tile-route:
-	$(TILE) do-route
+	$(STAGE) tile-route --after tile-cts $(TILE_INPUTS) --outputs $(TILE_RESULTS)/5_route.odb -- \
+	  $(TILE) do-route
 
 tile-finish:
-	$(TILE) do-finish
-	$(TILE) do-gds
+	$(STAGE) tile-finish --after tile-route $(TILE_INPUTS) --outputs $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds -- \
+	  sh -c '$(TILE) do-finish && $(TILE) do-gds'
 
 # views of the routed tile, or of an earlier stage for the top's early runs
 ABSTRACT_STAGE ?= 6_final
+ABSTRACT_AFTER = tile-$(word $(firstword $(subst _, ,$(ABSTRACT_STAGE))),synth floorplan place cts route finish)
 
 tile-abstract:
 	for corner in slow fast typical; do \
-	  $(TILE) run RUN_SCRIPT=flow/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner \
-	    CORNERS=$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE) || exit 1; \
+	  $(STAGE) tile-abstract-$$corner --after $(ABSTRACT_AFTER) $(TILE_INPUTS) \
+	    --outputs $(TILE_RESULTS)/attn_tile_$$corner.lib $(TILE_RESULTS)/attn_tile.lef -- \
+	    $(TILE) run RUN_SCRIPT=flow/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner \
+	      CORNERS=$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE) || exit 1; \
 	done
 
 # pictures of the placed or the final database
@@ -70,25 +90,33 @@ tile-picture:
 # follows tile-abstract. The LEF is the same from placement on, so the top
 # can start on the placed tile's views, and take the routed tile's Liberty
 # before its clock tree.
+# The GDS is merged only for the variant that sign-off judges.
+TOP_GDS = $(if $(filter $(1),$(TOP_VARIANT)),do-gds)
+
 top-synth:
-	$(TOP) do-yosys-canonicalize do-yosys do-1_synth
+	$(STAGE) top-synth --after tile-abstract-slow tile-abstract-fast tile-abstract-typical $(TOP_INPUTS) \
+	  --outputs $(TOP_RESULTS)/1_synth.odb -- \
+	  $(TOP) do-yosys-canonicalize do-yosys do-1_synth
 
 top-floorplan:
-	$(TOP) do-floorplan
+	$(STAGE) top-floorplan --after top-synth $(TOP_INPUTS) --outputs $(TOP_RESULTS)/2_floorplan.odb -- \
+	  $(TOP) do-floorplan
 
 top-place:
-	$(TOP) do-place
-	$(TOP) $(REPORT)
+	$(STAGE) top-place --after top-floorplan $(TOP_INPUTS) --outputs $(TOP_RESULTS)/3_place.odb -- \
+	  sh -c '$(TOP) do-place && $(TOP) $(REPORT)'
 
 top-cts:
-	$(TOP) do-cts
+	$(STAGE) top-cts --after top-place $(TOP_INPUTS) --outputs $(TOP_RESULTS)/4_cts.odb -- \
+	  $(TOP) do-cts
 
 top-route:
-	$(TOP) do-route
+	$(STAGE) top-route --after top-cts $(TOP_INPUTS) --outputs $(TOP_RESULTS)/5_route.odb -- \
+	  $(TOP) do-route
 
 top-finish:
-	$(TOP) do-finish
-	$(TOP) do-gds
+	$(STAGE) top-finish --after top-route $(TOP_INPUTS) --outputs $(TOP_RESULTS)/6_final.odb -- \
+	  $(TOP) do-finish $(call TOP_GDS,base)
 
 # timing repair on the routed top, as a flow variant of its own
 # Cells on paths short of setup go from LVT to SLVT in place, so that the
@@ -97,13 +125,17 @@ ECO_RESULTS = build/isiro_attn/results/asap7/isiro_attn/eco
 ECO = $(TOP) FLOW_VARIANT=eco
 
 top-eco:
+	$(STAGE) top-eco --after top-finish $(ECO_INPUTS) --key '$(ECO) $(call TOP_GDS,eco)' \
+	  --outputs $(ECO_RESULTS)/6_final.odb -- $(MAKE) --no-print-directory top-eco-run
+
+top-eco-run:
 	mkdir -p $(ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
 	cp $(TOP_RESULTS)/6_final.spef $(ECO_RESULTS)/eco_start.spef
 	$(ECO) run RUN_SCRIPT=flow/isiro_attn/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO) do-6_report do-gds
+	$(ECO) do-6_report $(call TOP_GDS,eco)
 
 # cells added on the repaired top, and every signal net routed again
 # Useful skew on the clock pins of registers short of setup, slew, setup and
@@ -114,13 +146,17 @@ ECOR = $(TOP) FLOW_VARIANT=ecor ECO_VT_SWAP=0 ECO_SKEW=1 ECO_SLEW_REPAIR=1 \
   ECO_SETUP_ITERATIONS=100 ECO_HOLD_REPAIR=1 ECO_REROUTE_ALL=1
 
 top-eco-route:
+	$(STAGE) top-eco-route --after top-eco $(ECO_INPUTS) --key '$(ECOR) $(call TOP_GDS,ecor)' \
+	  --outputs $(ECOR_RESULTS)/6_final.odb -- $(MAKE) --no-print-directory top-eco-route-run
+
+top-eco-route-run:
 	mkdir -p $(ECOR_RESULTS)
 	cp $(ECO_RESULTS)/6_final.odb $(ECOR_RESULTS)/eco_start.odb
 	cp $(ECO_RESULTS)/6_final.sdc $(ECOR_RESULTS)/eco_start.sdc
 	cp $(ECO_RESULTS)/6_final.spef $(ECOR_RESULTS)/eco_start.spef
 	$(ECOR) run RUN_SCRIPT=flow/isiro_attn/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(TOP_RESULTS)/6_final.sdc $(ECOR_RESULTS)/6_final.sdc
-	$(ECOR) do-6_report do-gds
+	$(ECOR) do-6_report $(call TOP_GDS,ecor)
 
 # a patch on the rerouted top, routed incrementally
 # Useful skew that leaves out a register's own loop, such as the register
@@ -132,13 +168,17 @@ ECOP = $(TOP) FLOW_VARIANT=ecop ECO_VT_SWAP=0 ECO_SKEW=1 ECO_SKEW_OWN_LOOPS=1 EC
   ECO_REROUTE_ALL=0
 
 top-eco-patch:
+	$(STAGE) top-eco-patch --after top-eco-route $(ECO_INPUTS) --key '$(ECOP) $(call TOP_GDS,ecop)' \
+	  --outputs $(ECOP_RESULTS)/6_final.odb -- $(MAKE) --no-print-directory top-eco-patch-run
+
+top-eco-patch-run:
 	mkdir -p $(ECOP_RESULTS)
 	cp $(ECOR_RESULTS)/6_final.odb $(ECOP_RESULTS)/eco_start.odb
 	cp $(ECOR_RESULTS)/6_final.sdc $(ECOP_RESULTS)/eco_start.sdc
 	cp $(ECOR_RESULTS)/6_final.spef $(ECOP_RESULTS)/eco_start.spef
 	$(ECOP) run RUN_SCRIPT=flow/isiro_attn/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(TOP_RESULTS)/6_final.sdc $(ECOP_RESULTS)/6_final.sdc
-	$(ECOP) do-6_report do-gds
+	$(ECOP) do-6_report $(call TOP_GDS,ecop)
 
 top-picture:
 	PICTURE_ODB=$(if $(filter 6_final,$(PICTURE_STAGE)),$(TOP_FINAL),$(TOP_RESULTS))/$(PICTURE_STAGE).odb PICTURE_DEF=build/isiro_attn_picture.def \
@@ -265,14 +305,24 @@ scan-sim:
 
 # both levels from a clean checkout to GDS, then sign-off and the project's
 # own checks; every check runs, and the target fails if any of them failed
+# The tile's sign-off runs beside the top's flow, and only the top's
+# database stages that the final variant needs are run.
 .PHONY: signoff
+
+TILE_SIGNOFF_JOBS ?= 6
+TOP_STAGES = top-synth top-floorplan top-place top-cts top-route top-finish \
+  $(if $(filter eco ecor ecop,$(TOP_VARIANT)),top-eco) $(if $(filter ecor ecop,$(TOP_VARIANT)),top-eco-route) \
+  $(if $(filter ecop,$(TOP_VARIANT)),top-eco-patch)
 
 signoff:
 	$(MAKE) tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-abstract
-	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-finish $(if $(filter eco ecor ecop,$(TOP_VARIANT)),top-eco) \
-	  $(if $(filter ecor ecop,$(TOP_VARIANT)),top-eco-route) $(if $(filter ecop,$(TOP_VARIANT)),top-eco-patch)
+	mkdir -p build/logs
 	status=0; \
-	signoff run signoff/attn_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/attn_tile.toml -j $(TILE_SIGNOFF_JOBS) > build/logs/signoff_attn_tile.log 2>&1 & tile=$$!; \
+	$(MAKE) $(TOP_STAGES); flow=$$?; \
+	wait $$tile || status=1; \
+	tail -n 5 build/logs/signoff_attn_tile.log; \
+	if [ $$flow -ne 0 ]; then echo "signoff: the top's flow failed"; exit 1; fi; \
 	signoff run signoff/isiro_attn.toml -j $(SIGNOFF_JOBS) -D variant=$(TOP_VARIANT) || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) scan-sim || status=1; \

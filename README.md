@@ -104,9 +104,16 @@ The flow is run by stage, each from the database of the one before:
 `-D variant=base` for the earlier ones). `top-eco-patch` patches `ecor`
 with incremental routing (`ecop`).
 
-`make signoff` runs all of these from a clean checkout, then `signoff run`
-on both levels and the project's own checks, which are also targets of
-their own:
+A stage runs again only when the content of its inputs, its command or a
+stage before it has changed (`scripts/stage.py`, with a digest of each
+stage in `build/stamps`). The repair stages' scripts are inputs of those
+stages alone, and the GDS is merged only for the variant that sign-off
+judges (`TOP_VARIANT`, `ecor` by default).
+
+`make signoff` runs all of these from a clean checkout, and takes up where
+an earlier run in the same `build/` stopped. The tile's `signoff run` goes
+beside the top's flow, then come the top's `signoff run` and the
+project's own checks, which are also targets of their own:
 
 | target | check |
 | --- | --- |
