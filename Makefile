@@ -31,7 +31,8 @@ STAGE = $(PYTHON) scripts/stage.py
 PICTURE_SCRIPTS = flow/picture.py flow/picture.tcl
 ECO_SCRIPTS = flow/isiro_attn/eco.tcl flow/isiro_attn/eco_route.tcl flow/isiro_attn/skew.tcl \
               flow/isiro_attn/vt_swap.tcl
-TILE_INPUTS = --inputs rtl constraints flow --exclude flow/isiro_attn $(PICTURE_SCRIPTS) \
+include flow/attn_tile/rtl.mk
+TILE_INPUTS = --inputs $(addprefix rtl/,$(TILE_RTL_FILES)) constraints flow --exclude flow/isiro_attn $(PICTURE_SCRIPTS) \
               constraints/isiro_attn_flow.sdc constraints/isiro_attn_func.sdc constraints/isiro_attn_shift.sdc
 TOP_INPUTS = --inputs rtl constraints flow --exclude $(PICTURE_SCRIPTS) $(ECO_SCRIPTS)
 ECO_INPUTS = --inputs rtl constraints flow --exclude $(PICTURE_SCRIPTS)

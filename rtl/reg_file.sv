@@ -68,6 +68,7 @@ module reg_file (
   logic [31:0]       cycles;
   logic [31:0]       key_periods;
   logic [15:0]       rows_out;
+  logic              row_sent;
   logic [63:0][15:0] offset_table;
   logic [15:0]       offset_read;
 
@@ -164,6 +165,16 @@ module reg_file (
   end
 
   // counters
+  // A row is counted a cycle after its last beat, so that no path runs from
+  // the me_ready port into the counter.
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      row_sent <= 1'b0;
+    end else begin
+      row_sent <= row_out;
+    end
+  end
+
   // rows_out needs only 16 bits because a batch holds at most 65,535 tokens
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
@@ -181,7 +192,7 @@ module reg_file (
       if (key_period) begin
         key_periods <= key_periods + 32'd1;
       end
-      if (row_out) begin
+      if (row_sent) begin
         rows_out <= rows_out + 16'd1;
       end
     end

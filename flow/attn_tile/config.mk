@@ -3,10 +3,8 @@ export DESIGN_NICKNAME = attn_tile
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 export RTL_DIR ?= rtl
-export VERILOG_FILES = $(addprefix $(RTL_DIR)/,attn_pkg.sv silu_table_pkg.sv \
-  clock_gate.sv fp32_add.sv score_dot.sv bias_lookup.sv silu_pwl.sv \
-  bcast_port.sv query_store.sv value_mac.sv result_port.sv tile_ctrl.sv \
-  attn_tile.sv)
+include $(FLOW_DIR)/attn_tile/rtl.mk
+export VERILOG_FILES = $(addprefix $(RTL_DIR)/,$(TILE_RTL_FILES))
 export SDC_FILE = constraints/attn_tile_flow.sdc
 # read again after the clock tree, when the flow has unset SDC_FILE
 export FLOW_SDC := $(abspath constraints/attn_tile_flow.sdc)
