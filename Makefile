@@ -21,7 +21,7 @@ REPORT = run RUN_SCRIPT=flow/report.tcl RUN_LOG_NAME_STEM=3_report REPORT_STAGE=
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-abstract tile-picture \
         top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-eco-route top-eco-patch top-picture \
-        top-eco-run top-eco-route-run top-eco-patch-run check-floorplan ci-flow clean-tile clean-top
+        top-gds top-eco-run top-eco-route-run top-eco-patch-run check-floorplan ci-flow clean-tile clean-top
 
 # A stage runs again only when the content of its inputs, its command or a
 # stage that it follows has changed (scripts/stage.py, stamps in
@@ -91,9 +91,6 @@ tile-picture:
 # follows tile-abstract. The LEF is the same from placement on, so the top
 # can start on the placed tile's views, and take the routed tile's Liberty
 # before its clock tree.
-# The GDS is merged only for the variant that sign-off judges.
-TOP_GDS = $(if $(filter $(1),$(TOP_VARIANT)),do-gds)
-
 top-synth:
 	$(STAGE) top-synth --after tile-abstract-slow tile-abstract-fast tile-abstract-typical $(TOP_INPUTS) \
 	  --outputs $(TOP_RESULTS)/1_synth.odb -- \
@@ -117,7 +114,15 @@ top-route:
 
 top-finish:
 	$(STAGE) top-finish --after top-route $(TOP_INPUTS) --outputs $(TOP_RESULTS)/6_final.odb -- \
-	  $(TOP) do-finish $(call TOP_GDS,base)
+	  $(TOP) do-finish
+
+# the GDS of the variant that sign-off judges
+VARIANT_STAGES = base:top-finish eco:top-eco ecor:top-eco-route ecop:top-eco-patch
+TOP_VARIANT_STAGE = $(patsubst $(TOP_VARIANT):%,%,$(filter $(TOP_VARIANT):%,$(VARIANT_STAGES)))
+
+top-gds:
+	$(STAGE) top-gds-$(TOP_VARIANT) --after $(TOP_VARIANT_STAGE) $(ECO_INPUTS) --outputs $(TOP_FINAL)/6_final.gds -- \
+	  $(TOP) FLOW_VARIANT=$(TOP_VARIANT) do-gds
 
 # timing repair on the routed top, as a flow variant of its own
 # Cells on paths short of setup go from LVT to SLVT in place, so that the
@@ -126,7 +131,7 @@ ECO_RESULTS = build/isiro_attn/results/asap7/isiro_attn/eco
 ECO = $(TOP) FLOW_VARIANT=eco
 
 top-eco:
-	$(STAGE) top-eco --after top-finish $(ECO_INPUTS) --key '$(ECO) $(call TOP_GDS,eco)' \
+	$(STAGE) top-eco --after top-finish $(ECO_INPUTS) --key '$(ECO)' \
 	  --outputs $(ECO_RESULTS)/6_final.odb -- $(MAKE) --no-print-directory top-eco-run
 
 top-eco-run:
@@ -136,7 +141,7 @@ top-eco-run:
 	cp $(TOP_RESULTS)/6_final.spef $(ECO_RESULTS)/eco_start.spef
 	$(ECO) run RUN_SCRIPT=flow/isiro_attn/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO) do-6_report $(call TOP_GDS,eco)
+	$(ECO) do-6_report
 
 # cells added on the repaired top, and every signal net routed again
 # Useful skew on the clock pins of registers short of setup, slew, setup and
@@ -147,7 +152,7 @@ ECOR = $(TOP) FLOW_VARIANT=ecor ECO_VT_SWAP=0 ECO_SKEW=1 ECO_SLEW_REPAIR=1 \
   ECO_SETUP_ITERATIONS=100 ECO_HOLD_REPAIR=1 ECO_REROUTE_ALL=1
 
 top-eco-route:
-	$(STAGE) top-eco-route --after top-eco $(ECO_INPUTS) --key '$(ECOR) $(call TOP_GDS,ecor)' \
+	$(STAGE) top-eco-route --after top-eco $(ECO_INPUTS) --key '$(ECOR)' \
 	  --outputs $(ECOR_RESULTS)/6_final.odb -- $(MAKE) --no-print-directory top-eco-route-run
 
 top-eco-route-run:
@@ -157,7 +162,7 @@ top-eco-route-run:
 	cp $(ECO_RESULTS)/6_final.spef $(ECOR_RESULTS)/eco_start.spef
 	$(ECOR) run RUN_SCRIPT=flow/isiro_attn/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(TOP_RESULTS)/6_final.sdc $(ECOR_RESULTS)/6_final.sdc
-	$(ECOR) do-6_report $(call TOP_GDS,ecor)
+	$(ECOR) do-6_report
 
 # a patch on the rerouted top, routed incrementally
 # Useful skew that leaves out a register's own loop, such as the register
@@ -169,7 +174,7 @@ ECOP = $(TOP) FLOW_VARIANT=ecop ECO_VT_SWAP=0 ECO_SKEW=1 ECO_SKEW_OWN_LOOPS=1 EC
   ECO_REROUTE_ALL=0
 
 top-eco-patch:
-	$(STAGE) top-eco-patch --after top-eco-route $(ECO_INPUTS) --key '$(ECOP) $(call TOP_GDS,ecop)' \
+	$(STAGE) top-eco-patch --after top-eco-route $(ECO_INPUTS) --key '$(ECOP)' \
 	  --outputs $(ECOP_RESULTS)/6_final.odb -- $(MAKE) --no-print-directory top-eco-patch-run
 
 top-eco-patch-run:
@@ -179,7 +184,7 @@ top-eco-patch-run:
 	cp $(ECOR_RESULTS)/6_final.spef $(ECOP_RESULTS)/eco_start.spef
 	$(ECOP) run RUN_SCRIPT=flow/isiro_attn/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(TOP_RESULTS)/6_final.sdc $(ECOP_RESULTS)/6_final.sdc
-	$(ECOP) do-6_report $(call TOP_GDS,ecop)
+	$(ECOP) do-6_report
 
 top-picture:
 	PICTURE_ODB=$(if $(filter 6_final,$(PICTURE_STAGE)),$(TOP_FINAL),$(TOP_RESULTS))/$(PICTURE_STAGE).odb PICTURE_DEF=build/isiro_attn_picture.def \
@@ -313,7 +318,7 @@ scan-sim:
 TILE_SIGNOFF_JOBS ?= 6
 TOP_STAGES = top-synth top-floorplan top-place top-cts top-route top-finish \
   $(if $(filter eco ecor ecop,$(TOP_VARIANT)),top-eco) $(if $(filter ecor ecop,$(TOP_VARIANT)),top-eco-route) \
-  $(if $(filter ecop,$(TOP_VARIANT)),top-eco-patch)
+  $(if $(filter ecop,$(TOP_VARIANT)),top-eco-patch) top-gds
 
 signoff:
 	$(MAKE) tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-abstract

@@ -283,7 +283,8 @@ The registers are 32 bits wide at word addresses on ``apb_paddr``
      - ``ROWS_OUT``
      - R
      - 0
-     - rows sent on ``me_`` since start
+     - rows sent on ``me_`` since start, counted a cycle after each row's
+       last beat
    * - ``0x100 + 4n``
      - ``OFFSET[n]``
      - RW

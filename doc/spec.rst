@@ -366,3 +366,16 @@ are frozen with it: 58.752 x 141.21 um for the tile and 1,203.174 x 150.12 um
 for the top. From then on an RTL or outline change needs a reason from a
 report, a review finding or a failing test, and is recorded in ``runs/``
 with that reason.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 037445b
+     - ``reg_file`` counts a sent row a cycle after its last beat
+       (``row_sent``), so that ``me_ready`` no longer reaches the
+       ``ROWS_OUT`` counter
+     - sign-off of ``isiro_attn_final_12``: the worst setup paths at SS
+       (-49.1 ps) ran from ``me_ready`` into the counter

@@ -107,8 +107,8 @@ with incremental routing (`ecop`).
 A stage runs again only when the content of its inputs, its command or a
 stage before it has changed (`scripts/stage.py`, with a digest of each
 stage in `build/stamps`). The repair stages' scripts are inputs of those
-stages alone, and the GDS is merged only for the variant that sign-off
-judges (`TOP_VARIANT`, `ecor` by default).
+stages alone. The top's GDS is merged by `make top-gds` for the variant
+that sign-off judges (`TOP_VARIANT`, `ecor` by default) and for no other.
 
 `make signoff` runs all of these from a clean checkout, and takes up where
 an earlier run in the same `build/` stopped. The tile's `signoff run` goes
@@ -210,7 +210,10 @@ Closed:
   flops rather than at the port, where it also held every clock gate's SE
   and left the gated registers untimed.
 - RTL freeze at commit 902e251, with the outlines of both levels
-  (`doc/spec.rst`).
+  (`doc/spec.rst`). One change since, with its report: the register file
+  counts a sent row a cycle after its last beat (commit 037445b), after
+  the worst setup paths of `isiro_attn_final_12` ran from `me_ready` into
+  its `ROWS_OUT` counter.
 
 Open:
 
