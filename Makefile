@@ -148,8 +148,11 @@ top-eco-run:
 # hold repair (flow/isiro_attn/skew.tcl, flow/isiro_attn/eco_route.tcl),
 # as the variant ecor, from top-eco's database.
 ECOR_RESULTS = build/isiro_attn/results/asap7/isiro_attn/ecor
+# Nets within 60 ps of the slew limit are split as well, since the placement
+# estimate kept a 44-load gain-buffer net of isiro_attn_final_12 under the
+# limit that it then missed by 63 ps.
 ECOR = $(TOP) FLOW_VARIANT=ecor ECO_VT_SWAP=0 ECO_SKEW=1 ECO_SLEW_REPAIR=1 \
-  ECO_SETUP_ITERATIONS=100 ECO_HOLD_REPAIR=1 ECO_REROUTE_ALL=1
+  ECO_SPLIT_MARGIN=60 ECO_SPLIT_GROUP=6 ECO_SETUP_ITERATIONS=100 ECO_HOLD_REPAIR=1 ECO_REROUTE_ALL=1
 
 top-eco-route:
 	$(STAGE) top-eco-route --after top-eco $(ECO_INPUTS) --key '$(ECOR)' \
