@@ -47,3 +47,9 @@ isiro_attn_route_11,isiro_attn,detailed route and GDS (flow's timing with routed
 isiro_attn_final_11,isiro_attn,GDS after the SLVT swap (SIGNOFF FAIL: setup; hold; slew; IR drop on VSS with three bump rows),-72.9,-3728.0,-21.6,0,0,22784.6
 isiro_attn_ecor_12,isiro_attn,routed repair of run 11 before rerouting (flow's timing with routed parasitics; skew; slew; setup and hold repair),-62.4,-685.4,15.0,,,
 isiro_attn_final_12,isiro_attn,GDS after the routed repair and a full reroute (SIGNOFF FAIL: setup; slew; port skew),-49.1,-485.2,4.3,0,0,23030.1
+attn_tile_route_5,attn_tile,GDS by make signoff from a clean checkout (SIGNOFF PASS),12.0,0.0,3.8,0,0,5403.3
+isiro_attn_place_13,isiro_attn,placement (make signoff from a clean checkout),-55.1,-5118.2,-57.2,0,,20882.1
+isiro_attn_cts_13,isiro_attn,clock tree with hold chains,-44.9,,0.0,,,
+isiro_attn_grt_13,isiro_attn,global route,,,,0,,
+isiro_attn_route_13,isiro_attn,detailed route (flow's timing with routed parasitics),-213.1,-16788.7,-80.3,0,,
+isiro_attn_eco_13,isiro_attn,SLVT swap on the routed database (flow's timing),-101.9,-1828.7,-80.3,0,,

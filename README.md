@@ -17,16 +17,20 @@ The picture is the routed tile at its outline of 58.752 x 141.21 um (run
 
 The tile `attn_tile` is **signed off**: `signoff run` gives SIGNOFF PASS on
 run `attn_tile_route_3` (commit c3bdb81), and again, with the same figures, on
-its rebuild `attn_tile_route_4` (commit 49bc678). The top `isiro_attn` is
-**not signed off**. Its latest build is run 11 (run 9's placement, the
-tree step with hold chains, routed without violations, cells on paths short
-of setup swapped to SLVT in place by `make top-eco`), repaired with 3,118
-added cells and routed again from scratch by `make top-eco-route` (variant
-`ecor`, commit 3a5b22d). Its full `signoff` run (`isiro_attn_final_12`)
-ends in SIGNOFF FAIL with 24 checks passed, DRC, LVS, IR drop and hold among
-them. It fails the port skew limit on 2 of 514 port registers (61.8 ps
-against 50 ps), and open in `signoff/pending` are setup (-49.1 ps at SS on
-38 endpoints), slew on 5 pins, the size limit and the mutants.
+its rebuild `attn_tile_route_4` (commit 49bc678) and on `attn_tile_route_5`,
+built by `make signoff` from a clean checkout (commit 02092d2). The top
+`isiro_attn` is **not signed off**. Its best full `signoff` run is
+`isiro_attn_final_12`, on run 11 repaired with 3,118 added cells and routed
+again from scratch by `make top-eco-route` (variant `ecor`, commit
+3a5b22d). It ends in SIGNOFF FAIL with 24 checks passed, DRC, LVS, IR drop
+and hold among them. It fails the port skew limit on 2 of 514 port
+registers (61.8 ps against 50 ps), and open in `signoff/pending` are setup
+(-49.1 ps at SS on 38 endpoints), slew on 5 pins, the size limit and the
+mutants. That database was lost with the machine it was built on, and the
+RTL has changed since in one register (commit 037445b). Run 13, the top
+rebuilt by `make signoff` from a clean checkout, was routed without
+violations and repaired in place, and its sign-off had not run when this
+was written (`runs/make_signoff_1.rst`).
 
 ## Targets and results
 
@@ -53,6 +57,7 @@ sign-off run.
 | | | top routed, sign-off after the SLVT swap: -72.9 ps at SS on 148 endpoints | `isiro_attn_final_11` |
 | | | top repaired and routed again, sign-off: -49.1 ps at SS on 38 endpoints, `me_ready` into the register file's `rows_out` counters (open); +115.4 ps at TT, +202.2 ps at FF | `isiro_attn_final_12` |
 | | | flat, both levels: -18.8 ps at SS, row finisher (open) | `make flat-timing` on `isiro_attn_final_12` |
+| | | run 13 (`make signoff`, RTL of commit 037445b): placed -55.1 ps, after its tree -44.9 ps, routed -59.7 ps on register paths after the SLVT swap, in the flow's timing (open; sign-off not run) | `isiro_attn_place_13`, `isiro_attn_cts_13`, `isiro_attn_eco_13` |
 | hold at FF, 8 ps | met | tile routed: +3.8 ps | `attn_tile_route_3` |
 | | | top after its tree, repair and hold chains: +0.2 ps | `isiro_attn_cts_11` |
 | | | top routed, sign-off after the SLVT swap: -14.7 ps at FF, -21.6 ps at SS | `isiro_attn_final_11` |
@@ -60,7 +65,7 @@ sign-off run.
 | | | flat, both levels: +3.1 ps at FF | `make flat-timing` on `isiro_attn_final_12` |
 | shift mode, 100 MHz | met | tile routed: setup +5.56 ns, hold +3.8 ps; top repaired and routed again: setup +33.0 ps at SS (flat: +33.0 ps), hold as in functional mode; all 24 chains shift on the routed databases | `attn_tile_route_3`, `isiro_attn_final_12`, `make scan-sim` |
 | throughput, every tile busy | 16 query-key pairs per 8 cycles | 16.00 (`busy_pairs_per_8_cycles`), 19,600 cycles | top bench, `+test=workload` |
-| tile size | about 28,000 cells | 34,174 cells after synthesis (`BIAS_DEPTH` = 16), 41,098 placed | `attn_tile_route_3` |
+| tile size | about 28,000 cells | 34,174 cells after synthesis (`BIAS_DEPTH` = 16), 41,098 placed | `attn_tile_route_3`, `attn_tile_route_5` |
 | top size | about 17,000 cells | 137,609 cells after synthesis (open) | `isiro_attn_final_12` |
 | SLVT share | at most 25% per level | tile 0.1%, top 2.7% placed and 6.7% after the repairs | `scripts/check_floorplan.py` on `attn_tile_route_3`, run 9's placement and `isiro_attn_final_12` |
 | mutants caught | 26 of 30, 14 of 20 in control | tile 28 of 30 and 17 of 20; top 25 of 30 (open) and 14 of 20 | `signoff --only mutants` |
@@ -209,6 +214,13 @@ Closed:
   finisher) and +33.0 ps in shift mode, and hold +3.1 ps at FF in both. Shift mode holds scan enable at the scan
   flops rather than at the port, where it also held every clock gate's SE
   and left the gated registers untimed.
+- `make signoff` from a clean checkout (run 13, commit 02092d2,
+  `runs/make_signoff_1.rst`): the tile in 48 minutes and its sign-off in 8,
+  SIGNOFF PASS with the figures of `attn_tile_route_3` to the last digit;
+  the top synthesized, placed, given its tree, routed without violations
+  (22 iterations, 1 h 40 min, 46.9 GB) and swapped to SLVT in place in 4 h
+  31 min. Each stage keeps a digest of its inputs, so a stopped run
+  resumes at the first stage whose inputs changed.
 - RTL freeze at commit 902e251, with the outlines of both levels
   (`doc/spec.rst`). One change since, with its report: the register file
   counts a sent row a cycle after its last beat (commit 037445b), after
@@ -224,7 +236,10 @@ Open:
   reference register clocked at 1,074.1 ps (its late arrival), the counters
   are clocked at 950.7 ps after one skew buffer, and a hold buffer that the
   repair put after the first gate of `me_ready`, on a branch that short
-  paths share, takes 42.6 ps.
+  paths share, takes 42.6 ps. Commit 037445b counts a sent row a cycle
+  later, which takes `me_ready` off these paths (+408 ps on the counters
+  in run 13's placement), and leaves the row finisher's FP32 adders as the
+  worst paths.
 - Slew on 5 pins at SS (383.4 ps): a third BUFx24 gain-buffer net in
   `u_stream_in` with 44 loads, which the flow's estimate kept under the
   limit, and `u_bcast_drive/query_valid[1]/D`.
@@ -233,9 +248,8 @@ Open:
   arrival (SS and TT), against 50 ps. The skew step now keeps port registers
   within 45 ps at SS and moves those past it back by one chain buffer.
 - A patch on the rerouted top for these three (`make top-eco-patch`,
-  variant `ecop`: the port registers moved back, a second skew buffer on
-  the `rows_out` counters, the slew nets split, incremental routing) was
-  running when this was written; its result is not recorded.
+  variant `ecop`) was cut off when its machine was shut down, and the
+  databases of run 11 and its repairs were lost with it.
 - The top's size: 137,609 cells after synthesis against the limit of 51,000. The row
   finisher, which must finish one FP32 layer-normalized row every 8 cycles to
   keep the tiles busy, takes about 96,000 of them. The specification's
@@ -243,8 +257,12 @@ Open:
 - The top's mutants: 25 of 30 caught against 26; the five survivors change
   no port, and the check's proof that would set them aside still reports the
   design too large with `signoff` 1.6d, tried again in `isiro_attn_final_12`
-  (`signoff/pending`).
-- `make signoff` from a clean checkout has not been run. From the stage
-  times on record (the top's detailed routing alone 1 h 45 min to 2 h, the
-  routed repair 2 h 45 min, sign-off 70 min) it takes longer than one
-  working session on this machine.
+  and on the RTL of commit 037445b (`signoff/pending`).
+- `make signoff` from a clean checkout has not run to its end. Run 13
+  reached the top's `signoff run` 4 h 42 min after its start, and the
+  chain to `ecor` adds about 3 hours of repair and routing, so the whole
+  target takes longer than one working session on this machine. It
+  resumes from its stage digests in the same `build/`. Run 13's placement
+  is 28 ps worse than run 9's (-55.1 against -27.4 ps, all in the row
+  finisher's FP32 adders), and after the SLVT swap its register paths read
+  -59.7 ps in the flow's timing against run 11's -72.4 ps.
