@@ -118,6 +118,58 @@ row finisher's centering adder (``g_beat[2].u_center``, -59.7 ps, from
 ``u_scheduler/unit_ptr[3]`` (-44.0 ps). Twenty pins of a gain-buffer net
 in ``u_stream_in`` remain over the slew limit, up to 354.9 ps.
 
+Sign-off
+--------
+
+The GDS merge took half a minute, and the top's ``signoff run`` (variant
+``eco``) started at 02:28:34, 4 h 32 min after the run's start.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.05966 ns (at least 0), u_row_finisher/beat_mean[29]$_DFF_P_/QN to u_row_finisher/g_beat[2].u_center/near_step[187]$_DFF_P_/D; 96 of 50060 endpoints miss, by 1.655 ns in all
+   fail hold/func/SS: -0.080274 ns (at least 0), u_stream_in/g_chain[0].g_entry[1].g_half[0].half_data[147]$_DFF_P_/QN to u_stream_in/g_chain[1].g_entry[1].g_half[0].half_data[115]$_DFF_P_/SI; 57 of 50015 endpoints miss, by 0.7367 ns in all
+   fail hold/func/FF: -0.050596 ns (at least 0), u_stream_in/g_chain[0].g_entry[1].g_half[0].half_data[147]$_DFF_P_/QN to u_stream_in/g_chain[1].g_entry[1].g_half[0].half_data[115]$_DFF_P_/SI; 180 of 50015 endpoints miss, by 1.469 ns in all
+   fail slew/func/SS: 20 pins over; worst u_stream_in/_15621_/C 0.3549 ns (at most 0.32), u_stream_in/_15415_/C 0.3549 ns (at most 0.32)
+   fail drop/VSS: 2.5029 % (at most 2), 17.5 mV at wire4504 (159.732, 8.37)
+
+The run took 69 minutes, DRC the longest part of it (4,152 s), and ended
+at 03:37:47 (``isiro_attn_final_13``):
+
+.. code-block:: text
+
+   figures: bench_cycles=19600 bench_busy_pairs_per_8_cycles=16 synth_cells=1.3596e+05 die_area_um2=1.8062e+05 core_area_um2=1.7991e+05 cell_area_um2=22663 wire_length_um=1.0518e+06 power_mw=192.13 period_ns=1 setup_slack_ns=-0.05966 hold_slack_ns=-0.080274 timed_endpoints=1.0049e+05 exceptions=20 excepted_endpoints=5434 max_delays_ns=11
+   SIGNOFF FAIL isiro_attn (not signed off): 23 passed; failed: ir, clocks, record; open: mutants, size, slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+DRC, LVS, routing, equivalence, the gate-level bench with its latency
+check, crossings, power and 16 other checks pass. Clocks fail on one
+register's clock slew (84.0 ps at TT against 60 ps,
+``u_row_finisher/drain_hop_east[2]``) and on the pending port skew row,
+which nothing failed under and which is now removed. The record check
+fails because ``runs/signoff.csv`` keeps the figures of
+``isiro_attn_final_12``, the best full sign-off on record. The project's
+own checks, which ``make signoff`` runs after the sign-off (flat timing,
+scan shift, reset simulation, floorplan check), were still running when
+the working session ended and are not recorded.
+
+=================================  ==========================  ==========================
+sign-off                           run 11, SLVT swap           run 13, SLVT swap
+                                   (``isiro_attn_final_11``)   (``make signoff``)
+=================================  ==========================  ==========================
+setup SS / TT / FF (ps)            -72.9 / +101.9 / +186.4     -59.7 / +123.9 / +215.3
+endpoints short of setup at SS     148 (3.73 ns)               96 (1.66 ns)
+hold SS / TT / FF (ps)             -21.6 / -10.1 / -14.7       -80.3 / -62.0 / -50.6
+pins over the slew limit at SS     23 (419.0 ps)               20 (354.9 ps)
+IR drop VSS                        2.14% (3 rows)              2.50% (4 rows)
+=================================  ==========================  ==========================
+
+Setup improved on run 11's swap, with the row finisher's centering adder
+as the worst path. Hold misses on scan links inside ``u_stream_in`` (QN of
+one entry into SI of the next), between registers on different branches
+of the tree, which the routed repair (``ecor``) takes up with hold
+buffers. The VSS drop peaks at a repeater at the south edge, below the
+lowest bump row, where run 12's peaked at the north edge (1.87%). Its
+cause was not examined in this run.
+
 Stage times
 -----------
 

@@ -53,3 +53,4 @@ isiro_attn_cts_13,isiro_attn,clock tree with hold chains,-44.9,,0.0,,,
 isiro_attn_grt_13,isiro_attn,global route,,,,0,,
 isiro_attn_route_13,isiro_attn,detailed route (flow's timing with routed parasitics),-213.1,-16788.7,-80.3,0,,
 isiro_attn_eco_13,isiro_attn,SLVT swap on the routed database (flow's timing),-101.9,-1828.7,-80.3,0,,
+isiro_attn_final_13,isiro_attn,GDS by make signoff from a clean checkout after the SLVT swap (SIGNOFF FAIL: setup; hold; slew; clock slew; IR drop on VSS),-59.7,-1655.0,-80.3,0,0,22663.0

@@ -28,9 +28,12 @@ registers (61.8 ps against 50 ps), and open in `signoff/pending` are setup
 (-49.1 ps at SS on 38 endpoints), slew on 5 pins, the size limit and the
 mutants. That database was lost with the machine it was built on, and the
 RTL has changed since in one register (commit 037445b). Run 13, the top
-rebuilt by `make signoff` from a clean checkout, was routed without
-violations and repaired in place, and its sign-off had not run when this
-was written (`runs/make_signoff_1.rst`).
+rebuilt by `make signoff` from a clean checkout as far as the SLVT swap
+(variant `eco`), was routed without violations. Its sign-off reads -59.7
+ps of setup at SS (run 11 at the same stage: -72.9 ps), misses hold by
+up to 80.3 ps on scan links that the routed repair takes up, and misses
+slew on 20 pins, clock slew on one pin and the VSS drop limit (2.50%)
+(`runs/make_signoff_1.rst`).
 
 ## Targets and results
 
@@ -57,12 +60,13 @@ sign-off run.
 | | | top routed, sign-off after the SLVT swap: -72.9 ps at SS on 148 endpoints | `isiro_attn_final_11` |
 | | | top repaired and routed again, sign-off: -49.1 ps at SS on 38 endpoints, `me_ready` into the register file's `rows_out` counters (open); +115.4 ps at TT, +202.2 ps at FF | `isiro_attn_final_12` |
 | | | flat, both levels: -18.8 ps at SS, row finisher (open) | `make flat-timing` on `isiro_attn_final_12` |
-| | | run 13 (`make signoff`, RTL of commit 037445b): placed -55.1 ps, after its tree -44.9 ps, routed -59.7 ps on register paths after the SLVT swap, in the flow's timing (open; sign-off not run) | `isiro_attn_place_13`, `isiro_attn_cts_13`, `isiro_attn_eco_13` |
+| | | run 13 (`make signoff`, RTL of commit 037445b): placed -55.1 ps, after its tree -44.9 ps; routed and swapped to SLVT, sign-off -59.7 ps at SS on 96 endpoints, +123.9 ps at TT, +215.3 ps at FF (open) | `isiro_attn_place_13`, `isiro_attn_cts_13`, `isiro_attn_final_13` |
 | hold at FF, 8 ps | met | tile routed: +3.8 ps | `attn_tile_route_3` |
 | | | top after its tree, repair and hold chains: +0.2 ps | `isiro_attn_cts_11` |
 | | | top routed, sign-off after the SLVT swap: -14.7 ps at FF, -21.6 ps at SS | `isiro_attn_final_11` |
 | | | top repaired and routed again, sign-off: +4.3 ps at FF, +8.7 ps at TT, +15.1 ps at SS | `isiro_attn_final_12` |
 | | | flat, both levels: +3.1 ps at FF | `make flat-timing` on `isiro_attn_final_12` |
+| | | run 13, routed and swapped to SLVT, before the routed repair: -80.3 ps at SS, -50.6 ps at FF, scan links in `u_stream_in` (open) | `isiro_attn_final_13` |
 | shift mode, 100 MHz | met | tile routed: setup +5.56 ns, hold +3.8 ps; top repaired and routed again: setup +33.0 ps at SS (flat: +33.0 ps), hold as in functional mode; all 24 chains shift on the routed databases | `attn_tile_route_3`, `isiro_attn_final_12`, `make scan-sim` |
 | throughput, every tile busy | 16 query-key pairs per 8 cycles | 16.00 (`busy_pairs_per_8_cycles`), 19,600 cycles | top bench, `+test=workload` |
 | tile size | about 28,000 cells | 34,174 cells after synthesis (`BIAS_DEPTH` = 16), 41,098 placed | `attn_tile_route_3`, `attn_tile_route_5` |
@@ -243,10 +247,16 @@ Open:
 - Slew on 5 pins at SS (383.4 ps): a third BUFx24 gain-buffer net in
   `u_stream_in` with 44 loads, which the flow's estimate kept under the
   limit, and `u_bcast_drive/query_valid[1]/D`.
-- Port skew: the useful skew delayed `u_stream_in/span[2]` and
-  `u_scheduler/unit_ptr[1]` to 61.8 and 50.3 ps after the mean clock
-  arrival (SS and TT), against 50 ps. The skew step now keeps port registers
-  within 45 ps at SS and moves those past it back by one chain buffer.
+- Port skew: the useful skew of `isiro_attn_final_12` delayed
+  `u_stream_in/span[2]` and `u_scheduler/unit_ptr[1]` to 61.8 and 50.3 ps
+  after the mean clock arrival (SS and TT), against 50 ps. The skew step
+  now keeps port registers within 45 ps at SS and moves those past it back
+  by one chain buffer. Run 13, without the skew step, meets the limit.
+- Run 13 before the routed repair (`isiro_attn_final_13`): hold -80.3 ps
+  at SS and -50.6 ps at FF on scan links inside `u_stream_in`, clock slew
+  84.0 ps at TT on one register of the row finisher against 60 ps, and the
+  VSS drop at 2.50% against 2% at a repeater on the south edge. The last
+  two were not examined (`signoff/pending`).
 - A patch on the rerouted top for these three (`make top-eco-patch`,
   variant `ecop`) was cut off when its machine was shut down, and the
   databases of run 11 and its repairs were lost with it.
