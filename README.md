@@ -269,7 +269,8 @@ Open:
   design too large with `signoff` 1.6d, tried again in `isiro_attn_final_12`
   and on the RTL of commit 037445b (`signoff/pending`).
 - `make signoff` from a clean checkout has not run to its end. Run 13
-  reached the top's `signoff run` 4 h 42 min after its start, and the
+  reached the top's `signoff run` 4 h 32 min after its start and its
+  verdict after 5 h 41 min, and the
   chain to `ecor` adds about 3 hours of repair and routing, so the whole
   target takes longer than one working session on this machine. It
   resumes from its stage digests in the same `build/`. Run 13's placement
