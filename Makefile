@@ -30,12 +30,15 @@ REPORT = run RUN_SCRIPT=flow/report.tcl RUN_LOG_NAME_STEM=3_report REPORT_STAGE=
 STAGE = $(PYTHON) scripts/stage.py
 PICTURE_SCRIPTS = flow/picture.py flow/picture.tcl
 ECO_SCRIPTS = flow/isiro_attn/eco.tcl flow/isiro_attn/eco_route.tcl flow/isiro_attn/skew.tcl \
-              flow/isiro_attn/vt_swap.tcl
+              flow/isiro_attn/vt_swap.tcl $(ECOR_SCRIPTS)
+# scripts of the routed repair (ecor) alone
+ECOR_SCRIPTS = flow/isiro_attn/clock_slew.tcl
 include flow/attn_tile/rtl.mk
 TILE_INPUTS = --inputs $(addprefix rtl/,$(TILE_RTL_FILES)) constraints flow --exclude flow/isiro_attn $(PICTURE_SCRIPTS) \
               constraints/isiro_attn_flow.sdc constraints/isiro_attn_func.sdc constraints/isiro_attn_shift.sdc
 TOP_INPUTS = --inputs rtl constraints flow --exclude $(PICTURE_SCRIPTS) $(ECO_SCRIPTS)
-ECO_INPUTS = --inputs rtl constraints flow --exclude $(PICTURE_SCRIPTS)
+ECO_INPUTS = --inputs rtl constraints flow --exclude $(PICTURE_SCRIPTS) $(ECOR_SCRIPTS)
+ECOR_INPUTS = --inputs rtl constraints flow --exclude $(PICTURE_SCRIPTS)
 
 # tile: each stage starts from the database that the previous one saved
 # Synthesis also takes the copy of the constraints that later stages read, so
@@ -151,11 +154,15 @@ ECOR_RESULTS = build/isiro_attn/results/asap7/isiro_attn/ecor
 # Nets within 60 ps of the slew limit are split as well, since the placement
 # estimate kept a 44-load gain-buffer net of isiro_attn_final_12 under the
 # limit that it then missed by 63 ps.
+# Register clock pins over 80 ps at the slow corner get a buffer of their own
+# first (flow/isiro_attn/clock_slew.tcl; isiro_attn_final_13 missed the clock
+# slew limit on one register whose pin read 93 ps here).
 ECOR = $(TOP) FLOW_VARIANT=ecor ECO_VT_SWAP=0 ECO_SKEW=1 ECO_SLEW_REPAIR=1 \
-  ECO_SPLIT_MARGIN=60 ECO_SPLIT_GROUP=6 ECO_SETUP_ITERATIONS=100 ECO_HOLD_REPAIR=1 ECO_REROUTE_ALL=1
+  ECO_SPLIT_MARGIN=60 ECO_SPLIT_GROUP=6 ECO_SETUP_ITERATIONS=100 ECO_HOLD_REPAIR=1 ECO_REROUTE_ALL=1 \
+  ECO_CLOCK_SLEW=80
 
 top-eco-route:
-	$(STAGE) top-eco-route --after top-eco $(ECO_INPUTS) --key '$(ECOR)' \
+	$(STAGE) top-eco-route --after top-eco $(ECOR_INPUTS) --key '$(ECOR)' \
 	  --outputs $(ECOR_RESULTS)/6_final.odb -- $(MAKE) --no-print-directory top-eco-route-run
 
 top-eco-route-run:
@@ -163,6 +170,7 @@ top-eco-route-run:
 	cp $(ECO_RESULTS)/6_final.odb $(ECOR_RESULTS)/eco_start.odb
 	cp $(ECO_RESULTS)/6_final.sdc $(ECOR_RESULTS)/eco_start.sdc
 	cp $(ECO_RESULTS)/6_final.spef $(ECOR_RESULTS)/eco_start.spef
+	$(ECOR) run RUN_SCRIPT=flow/isiro_attn/clock_slew.tcl RUN_LOG_NAME_STEM=6_0_clock_slew
 	$(ECOR) run RUN_SCRIPT=flow/isiro_attn/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(TOP_RESULTS)/6_final.sdc $(ECOR_RESULTS)/6_final.sdc
 	$(ECOR) do-6_report
@@ -177,7 +185,7 @@ ECOP = $(TOP) FLOW_VARIANT=ecop ECO_VT_SWAP=0 ECO_SKEW=1 ECO_SKEW_OWN_LOOPS=1 EC
   ECO_REROUTE_ALL=0
 
 top-eco-patch:
-	$(STAGE) top-eco-patch --after top-eco-route $(ECO_INPUTS) --key '$(ECOP)' \
+	$(STAGE) top-eco-patch --after top-eco-route $(ECOR_INPUTS) --key '$(ECOP)' \
 	  --outputs $(ECOP_RESULTS)/6_final.odb -- $(MAKE) --no-print-directory top-eco-patch-run
 
 top-eco-patch-run:
