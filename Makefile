@@ -32,7 +32,7 @@ PICTURE_SCRIPTS = flow/picture.py flow/picture.tcl
 ECO_SCRIPTS = flow/isiro_attn/eco.tcl flow/isiro_attn/eco_route.tcl flow/isiro_attn/skew.tcl \
               flow/isiro_attn/vt_swap.tcl $(ECOR_SCRIPTS)
 # scripts of the routed repair (ecor) alone
-ECOR_SCRIPTS = flow/isiro_attn/clock_slew.tcl
+ECOR_SCRIPTS = flow/isiro_attn/eco_prepare.tcl flow/isiro_attn/eco_fill.tcl
 include flow/attn_tile/rtl.mk
 TILE_INPUTS = --inputs $(addprefix rtl/,$(TILE_RTL_FILES)) constraints flow --exclude flow/isiro_attn $(PICTURE_SCRIPTS) \
               constraints/isiro_attn_flow.sdc constraints/isiro_attn_func.sdc constraints/isiro_attn_shift.sdc
@@ -155,8 +155,11 @@ ECOR_RESULTS = build/isiro_attn/results/asap7/isiro_attn/ecor
 # estimate kept a 44-load gain-buffer net of isiro_attn_final_12 under the
 # limit that it then missed by 63 ps.
 # Register clock pins over 80 ps at the slow corner get a buffer of their own
-# first (flow/isiro_attn/clock_slew.tcl; isiro_attn_final_13 missed the clock
-# slew limit on one register whose pin read 93 ps here).
+# first, and cells leave the band's top row outside the column, whose VSS
+# rail the grid barely straps (flow/isiro_attn/eco_prepare.tcl;
+# isiro_attn_final_13 missed the clock slew limit on one register whose pin
+# read 93 ps here, and the IR drop limit on VSS in that row). The row is
+# filled after routing (flow/isiro_attn/eco_fill.tcl).
 ECOR = $(TOP) FLOW_VARIANT=ecor ECO_VT_SWAP=0 ECO_SKEW=1 ECO_SLEW_REPAIR=1 \
   ECO_SPLIT_MARGIN=60 ECO_SPLIT_GROUP=6 ECO_SETUP_ITERATIONS=100 ECO_HOLD_REPAIR=1 ECO_REROUTE_ALL=1 \
   ECO_CLOCK_SLEW=80
@@ -170,8 +173,9 @@ top-eco-route-run:
 	cp $(ECO_RESULTS)/6_final.odb $(ECOR_RESULTS)/eco_start.odb
 	cp $(ECO_RESULTS)/6_final.sdc $(ECOR_RESULTS)/eco_start.sdc
 	cp $(ECO_RESULTS)/6_final.spef $(ECOR_RESULTS)/eco_start.spef
-	$(ECOR) run RUN_SCRIPT=flow/isiro_attn/clock_slew.tcl RUN_LOG_NAME_STEM=6_0_clock_slew
+	$(ECOR) run RUN_SCRIPT=flow/isiro_attn/eco_prepare.tcl RUN_LOG_NAME_STEM=6_0_prepare
 	$(ECOR) run RUN_SCRIPT=flow/isiro_attn/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ECOR) run RUN_SCRIPT=flow/isiro_attn/eco_fill.tcl RUN_LOG_NAME_STEM=6_0_fill
 	cp $(TOP_RESULTS)/6_final.sdc $(ECOR_RESULTS)/6_final.sdc
 	$(ECOR) do-6_report
 
