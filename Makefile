@@ -32,7 +32,7 @@ PICTURE_SCRIPTS = flow/picture.py flow/picture.tcl
 ECO_SCRIPTS = flow/isiro_attn/eco.tcl flow/isiro_attn/eco_route.tcl flow/isiro_attn/skew.tcl \
               flow/isiro_attn/vt_swap.tcl $(ECOR_SCRIPTS)
 # scripts of the routed repair (ecor) alone
-ECOR_SCRIPTS = flow/isiro_attn/eco_prepare.tcl flow/isiro_attn/eco_fill.tcl
+ECOR_SCRIPTS = flow/isiro_attn/eco_prepare.tcl flow/isiro_attn/eco_fill.tcl flow/isiro_attn/eco_fastroute.tcl
 include flow/attn_tile/rtl.mk
 TILE_INPUTS = --inputs $(addprefix rtl/,$(TILE_RTL_FILES)) constraints flow --exclude flow/isiro_attn $(PICTURE_SCRIPTS) \
               constraints/isiro_attn_flow.sdc constraints/isiro_attn_func.sdc constraints/isiro_attn_shift.sdc
@@ -159,10 +159,11 @@ ECOR_RESULTS = build/isiro_attn/results/asap7/isiro_attn/ecor
 # rail the grid barely straps (flow/isiro_attn/eco_prepare.tcl;
 # isiro_attn_final_13 missed the clock slew limit on one register whose pin
 # read 93 ps here, and the IR drop limit on VSS in that row). The row is
-# filled after routing (flow/isiro_attn/eco_fill.tcl).
+# filled after routing (flow/isiro_attn/eco_fill.tcl). Global routing keeps
+# 15% of each layer in reserve rather than 25% (flow/isiro_attn/eco_fastroute.tcl).
 ECOR = $(TOP) FLOW_VARIANT=ecor ECO_VT_SWAP=0 ECO_SKEW=1 ECO_SLEW_REPAIR=1 \
   ECO_SPLIT_MARGIN=60 ECO_SPLIT_GROUP=6 ECO_SETUP_ITERATIONS=100 ECO_HOLD_REPAIR=1 ECO_REROUTE_ALL=1 \
-  ECO_CLOCK_SLEW=80
+  ECO_CLOCK_SLEW=80 FASTROUTE_TCL=flow/isiro_attn/eco_fastroute.tcl
 
 top-eco-route:
 	$(STAGE) top-eco-route --after top-eco $(ECOR_INPUTS) --key '$(ECOR)' \
