@@ -20,8 +20,8 @@ TOP = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=flow/isiro_attn/config.mk WOR
 REPORT = run RUN_SCRIPT=flow/report.tcl RUN_LOG_NAME_STEM=3_report REPORT_STAGE=3_place
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-abstract tile-picture \
-        top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-eco-route top-eco-patch top-picture \
-        top-gds top-eco-run top-eco-route-run top-eco-patch-run check-floorplan ci-flow clean-tile clean-top
+        top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-eco-edit top-eco-route top-eco-patch top-picture \
+        top-gds top-eco-run top-eco-edit-run top-eco-route-run top-eco-patch-run check-floorplan ci-flow clean-tile clean-top
 
 # A stage runs again only when the content of its inputs, its command or a
 # stage that it follows has changed (scripts/stage.py, stamps in
@@ -30,9 +30,10 @@ REPORT = run RUN_SCRIPT=flow/report.tcl RUN_LOG_NAME_STEM=3_report REPORT_STAGE=
 STAGE = $(PYTHON) scripts/stage.py
 PICTURE_SCRIPTS = flow/picture.py flow/picture.tcl
 ECO_SCRIPTS = flow/isiro_attn/eco.tcl flow/isiro_attn/eco_route.tcl flow/isiro_attn/skew.tcl \
-              flow/isiro_attn/vt_swap.tcl $(ECOR_SCRIPTS)
+              flow/isiro_attn/vt_swap.tcl flow/isiro_attn/eco_detail_route.tcl $(ECOR_SCRIPTS)
 # scripts of the routed repair (ecor) alone
-ECOR_SCRIPTS = flow/isiro_attn/eco_prepare.tcl flow/isiro_attn/eco_fill.tcl flow/isiro_attn/eco_fastroute.tcl
+ECOR_SCRIPTS = flow/isiro_attn/eco_prepare.tcl flow/isiro_attn/eco_fill.tcl flow/isiro_attn/eco_fastroute.tcl \
+               flow/isiro_attn/eco_droute.tcl
 include flow/attn_tile/rtl.mk
 TILE_INPUTS = --inputs $(addprefix rtl/,$(TILE_RTL_FILES)) constraints flow --exclude flow/isiro_attn $(PICTURE_SCRIPTS) \
               constraints/isiro_attn_flow.sdc constraints/isiro_attn_func.sdc constraints/isiro_attn_shift.sdc
@@ -163,19 +164,34 @@ ECOR_RESULTS = build/isiro_attn/results/asap7/isiro_attn/ecor
 # 15% of each layer in reserve rather than 25% (flow/isiro_attn/eco_fastroute.tcl).
 ECOR = $(TOP) FLOW_VARIANT=ecor ECO_VT_SWAP=0 ECO_SKEW=1 ECO_SLEW_REPAIR=1 \
   ECO_SPLIT_MARGIN=60 ECO_SPLIT_GROUP=6 ECO_SETUP_ITERATIONS=100 ECO_HOLD_REPAIR=1 ECO_REROUTE_ALL=1 \
-  ECO_CLOCK_SLEW=80 FASTROUTE_TCL=flow/isiro_attn/eco_fastroute.tcl
+  ECO_CLOCK_SLEW=80 FASTROUTE_TCL=flow/isiro_attn/eco_fastroute.tcl ECO_ROUTE_APART=1
 
-top-eco-route:
-	$(STAGE) top-eco-route --after top-eco $(ECOR_INPUTS) --key '$(ECOR)' \
-	  --outputs $(ECOR_RESULTS)/6_final.odb -- $(MAKE) --no-print-directory top-eco-route-run
+# detailed routing of the routed repair in a session of its own
+# The first full try of run 14 routed in the repair's own session, which
+# still held the timing graph, the routed parasitics and global routing,
+# and was killed for memory in its first iteration (49 GB at 8 threads).
+# The edits and global routing (top-eco-edit) now end with the globally
+# routed database, which the route stage loads alone, at 6 threads.
+ECOR_ROUTE = $(ECOR) NUM_CORES=6
 
-top-eco-route-run:
+top-eco-edit:
+	$(STAGE) top-eco-edit --after top-eco $(ECOR_INPUTS) --key '$(ECOR)' \
+	  --outputs $(ECOR_RESULTS)/6_0_eco_placed.odb -- $(MAKE) --no-print-directory top-eco-edit-run
+
+top-eco-edit-run:
 	mkdir -p $(ECOR_RESULTS)
 	cp $(ECO_RESULTS)/6_final.odb $(ECOR_RESULTS)/eco_start.odb
 	cp $(ECO_RESULTS)/6_final.sdc $(ECOR_RESULTS)/eco_start.sdc
 	cp $(ECO_RESULTS)/6_final.spef $(ECOR_RESULTS)/eco_start.spef
 	$(ECOR) run RUN_SCRIPT=flow/isiro_attn/eco_prepare.tcl RUN_LOG_NAME_STEM=6_0_prepare
 	$(ECOR) run RUN_SCRIPT=flow/isiro_attn/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+top-eco-route:
+	$(STAGE) top-eco-route --after top-eco-edit $(ECOR_INPUTS) --key '$(ECOR_ROUTE)' \
+	  --outputs $(ECOR_RESULTS)/6_final.odb -- $(MAKE) --no-print-directory top-eco-route-run
+
+top-eco-route-run:
+	$(ECOR_ROUTE) run RUN_SCRIPT=flow/isiro_attn/eco_droute.tcl RUN_LOG_NAME_STEM=6_0_droute
 	$(ECOR) run RUN_SCRIPT=flow/isiro_attn/eco_fill.tcl RUN_LOG_NAME_STEM=6_0_fill
 	cp $(TOP_RESULTS)/6_final.sdc $(ECOR_RESULTS)/6_final.sdc
 	$(ECOR) do-6_report
@@ -333,7 +349,7 @@ scan-sim:
 
 TILE_SIGNOFF_JOBS ?= 6
 TOP_STAGES = top-synth top-floorplan top-place top-cts top-route top-finish \
-  $(if $(filter eco ecor ecop,$(TOP_VARIANT)),top-eco) $(if $(filter ecor ecop,$(TOP_VARIANT)),top-eco-route) \
+  $(if $(filter eco ecor ecop,$(TOP_VARIANT)),top-eco) $(if $(filter ecor ecop,$(TOP_VARIANT)),top-eco-edit top-eco-route) \
   $(if $(filter ecop,$(TOP_VARIANT)),top-eco-patch) top-gds
 
 signoff:

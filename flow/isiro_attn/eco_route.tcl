@@ -253,46 +253,15 @@ if {$::env(ECO_REROUTE_ALL)} {
 
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 
-# detailed routing, again after each pin without access
-# On a routed database the router can stop with DRT-1231 on a pin of a net
-# that the edits did not touch, in run 9's trial after 5 minutes with one
-# net rerouted. That net's wires are removed as well, it is routed again
-# globally, and the router runs again.
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-set retries 0
-while {1} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args} result]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$retries >= $::env(ECO_ROUTE_RETRIES)
-      || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
-    utl::error FLW 793 "eco: detailed routing stopped after $retries retries: $result"
-  }
-  regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
-  set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-  global_route -start_incremental
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set iterm [lindex [$net getITerms] 0]
-  set inst [$iterm getInst]
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $iterm disconnect
-  $iterm connect $net
-  $inst setDoNotTouch $held
-  global_route -end_incremental -allow_congestion
-  incr retries
-  utl::info FLW 794 "eco: wires of [$net getName] removed for the access of $pin_name, retry $retries"
+# detailed routing here, or in a session of its own
+# The first full try of run 14's routed repair was killed for memory in its
+# first detailed routing iteration, at 49 GB with 8 threads, since this
+# session still held the timing graph, the routed parasitics and global
+# routing. With ECO_ROUTE_APART set, the session ends here with the globally
+# routed database, and eco_droute.tcl routes it in detail in a new one, as
+# the flow's own route stage does.
+if {[info exists ::env(ECO_ROUTE_APART)] && $::env(ECO_ROUTE_APART)} {
+  utl::info FLW 831 "eco: globally routed database written, detailed routing left to eco_droute.tcl"
+  return
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+source $::env(FLOW_DIR)/isiro_attn/eco_detail_route.tcl
