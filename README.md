@@ -33,7 +33,9 @@ rebuilt by `make signoff` from a clean checkout as far as the SLVT swap
 ps of setup at SS (run 11 at the same stage: -72.9 ps), misses hold by
 up to 80.3 ps on scan links that the routed repair takes up, and misses
 slew on 20 pins, clock slew on one pin and the VSS drop limit (2.50%)
-(`runs/make_signoff_1.rst`).
+(`runs/make_signoff_1.rst`). Run 14 takes run 13's database through the
+routed repair with fixes for the last two (commits 0f236be to d3ef2a6,
+`runs/make_signoff_2.rst`); it has no sign-off yet.
 
 ## Targets and results
 
@@ -255,8 +257,29 @@ Open:
 - Run 13 before the routed repair (`isiro_attn_final_13`): hold -80.3 ps
   at SS and -50.6 ps at FF on scan links inside `u_stream_in`, clock slew
   84.0 ps at TT on one register of the row finisher against 60 ps, and the
-  VSS drop at 2.50% against 2% at a repeater on the south edge. The last
-  two were not examined (`signoff/pending`).
+  VSS drop at 2.50% against 2% (`signoff/pending`). The clock slew comes
+  from a register on a tree level that also drives eight leaf buffers
+  80 um away; the drop from the band's top row, whose VSS rail runs under
+  the tiles' edge where the grid's M5 straps stop short of it, so that it
+  has via stacks outside the column only at x = 0, 280 and 1,080 um. The
+  routed repair now buffers register clock pins over 80 ps at SS and keeps
+  cells off that row (`flow/isiro_attn/eco_prepare.tcl`,
+  `flow/isiro_attn/eco_fill.tcl`); neither has been through sign-off.
+  The lasting fix for the row belongs in the floorplan.
+- Run 14, the routed repair of run 13's database with those fixes
+  (`runs/make_signoff_2.rst`): its first try met 156 gcell edges of
+  global-route overflow at the column's north edge, where 1,597 hold
+  buffers went (the reroute now keeps 15% of each layer rather than 25%),
+  and its second was killed for memory at 49 GB in detailed routing inside
+  the repair's session (detailed routing now runs in a session of its
+  own, at 6 threads). Its detailed routing had not ended when the working
+  session ended, so it has no sign-off.
+- The cause of the setup misses at SS: in `isiro_attn_final_13` the worst
+  path's data take 914 ps of the 1,000 ps period, but its launching
+  register (behind the row finisher's `gclk[0]`) is clocked 150 ps after
+  its capturing one (behind `gclk[3]`). The tree step balances the gated
+  branches with the placement estimate of clock wires, and routing moves
+  them apart; the routed repair's useful skew delays single registers only.
 - A patch on the rerouted top for these three (`make top-eco-patch`,
   variant `ecop`) was cut off when its machine was shut down, and the
   databases of run 11 and its repairs were lost with it.
@@ -268,7 +291,10 @@ Open:
   no port, and the check's proof that would set them aside still reports the
   design too large with `signoff` 1.6d, tried again in `isiro_attn_final_12`
   and on the RTL of commit 037445b (`signoff/pending`).
-- `make signoff` from a clean checkout has not run to its end. Run 13
+- `make signoff` from a clean checkout has not run to its end. Since
+  commit d3ef2a6 the routed repair is two stages (`top-eco-edit`,
+  `top-eco-route`), and its split changes an input of the SLVT swap, so
+  the next run repeats the swap (33 minutes) as well. Run 13
   reached the top's `signoff run` 4 h 32 min after its start and its
   verdict after 5 h 41 min, and the
   chain to `ecor` adds about 3 hours of repair and routing, so the whole
