@@ -120,7 +120,12 @@ the second 40 minutes and 19,567 (run 13: 12,044), at a peak of 47.1 GB:
    [INFO DRT-0199]   Number of violations = 19567.
    [INFO DRT-0267] cpu time = 03:48:45, elapsed time = 00:39:54, memory = 43779.82 (MB), peak = 47084.90 (MB)
 
-ROUTE_STATUS
+The third iteration was under way, its progress count at 19,102
+violations, at 08:28, 1 h 46 min after the start, when the working
+session ended. The machine came up for the next working session without
+the build folder, so the end of this routing, its log and every database
+of runs 13 and 14 were lost, and run 14 has no sign-off. The next run
+(run 15) starts again from a clean checkout.
 
 Stage times
 -----------
@@ -135,5 +140,5 @@ first try, global routing          22 (GRT-0116)
 second try, prepare and edits      15
 second try, global routing         12.5
 second try, detailed routing       killed at 30
-detailed routing on its own        ROUTE_TIME
+detailed routing on its own        over 106, not ended
 =================================  ==========

@@ -56,3 +56,4 @@ isiro_attn_eco_13,isiro_attn,SLVT swap on the routed database (flow's timing),-1
 isiro_attn_final_13,isiro_attn,GDS by make signoff from a clean checkout after the SLVT swap (SIGNOFF FAIL: setup; hold; slew; clock slew; IR drop on VSS),-59.7,-1655.0,-80.3,0,0,22663.0
 isiro_attn_ecor_14a,isiro_attn,routed repair edits on run 13's swapped database (flow's estimate; global route at 25% reserve: GRT-0116),-83.6,-596.0,15.0,156,,
 isiro_attn_ecor_14b,isiro_attn,routed repair global route at 15% reserve (detailed route in the same session killed for memory),-83.6,-596.0,15.0,0,,
+isiro_attn_ecor_14c,isiro_attn,routed repair detailed route on its own at 6 threads (19567 violations after the second iteration; lost with the build folder in the third),,,,0,,
