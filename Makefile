@@ -34,10 +34,13 @@ ECO_SCRIPTS = flow/isiro_attn/eco.tcl flow/isiro_attn/eco_route.tcl flow/isiro_a
 # scripts of the routed repair (ecor) alone
 ECOR_SCRIPTS = flow/isiro_attn/eco_prepare.tcl flow/isiro_attn/eco_fill.tcl flow/isiro_attn/eco_fastroute.tcl \
                flow/isiro_attn/eco_droute.tcl
+# script of the top's global route stage alone
+GRT_SCRIPTS = flow/isiro_attn/grt_balance.tcl
 include flow/attn_tile/rtl.mk
 TILE_INPUTS = --inputs $(addprefix rtl/,$(TILE_RTL_FILES)) constraints flow --exclude flow/isiro_attn $(PICTURE_SCRIPTS) \
               constraints/isiro_attn_flow.sdc constraints/isiro_attn_func.sdc constraints/isiro_attn_shift.sdc
-TOP_INPUTS = --inputs rtl constraints flow --exclude $(PICTURE_SCRIPTS) $(ECO_SCRIPTS)
+TOP_INPUTS = --inputs rtl constraints flow --exclude $(PICTURE_SCRIPTS) $(ECO_SCRIPTS) $(GRT_SCRIPTS)
+TOP_ROUTE_INPUTS = --inputs rtl constraints flow --exclude $(PICTURE_SCRIPTS) $(ECO_SCRIPTS)
 ECO_INPUTS = --inputs rtl constraints flow --exclude $(PICTURE_SCRIPTS) $(ECOR_SCRIPTS)
 ECOR_INPUTS = --inputs rtl constraints flow --exclude $(PICTURE_SCRIPTS)
 
@@ -112,9 +115,24 @@ top-cts:
 	$(STAGE) top-cts --after top-place $(TOP_INPUTS) --outputs $(TOP_RESULTS)/4_cts.odb -- \
 	  $(TOP) do-cts
 
+# After global routing, the column's registers are timed by clock gate on
+# global-route parasitics, and setup and hold repaired on them, before
+# detailed routing (flow/isiro_attn/grt_balance.tcl): isiro_attn_final_13's
+# worst path ran between two gated branches of the row finisher that stood
+# 150 ps apart on the routed wires, where the tree step had balanced them on
+# the placement estimate. The gates are reported, with the buffers that a
+# balance for setup would add or remove, but not edited (GRT_BALANCE=0):
+# in a trial on the tile, repair after the edits stopped on EST-0104, and the
+# edits cost 72 ps of setup on clock gate enables that the script's own
+# measure of each gate's launching paths did not foresee. The script and its
+# settings are inputs of this stage alone, so the stages before it keep
+# their digests.
+TOP_GRT = POST_GLOBAL_ROUTE_TCL=flow/isiro_attn/grt_balance.tcl GRT_BALANCE=0 GRT_BALANCE_STEP=24 \
+  GRT_BALANCE_MAX=4 GRT_REPAIR=1 GRT_SETUP_ITERATIONS=100
+
 top-route:
-	$(STAGE) top-route --after top-cts $(TOP_INPUTS) --outputs $(TOP_RESULTS)/5_route.odb -- \
-	  $(TOP) do-route
+	$(STAGE) top-route --after top-cts $(TOP_ROUTE_INPUTS) --outputs $(TOP_RESULTS)/5_route.odb -- \
+	  $(TOP) $(TOP_GRT) do-route
 
 top-finish:
 	$(STAGE) top-finish --after top-route $(TOP_INPUTS) --outputs $(TOP_RESULTS)/6_final.odb -- \

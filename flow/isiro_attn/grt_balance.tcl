@@ -1,0 +1,292 @@
+# clock gate balance and repair on global-route parasitics (after global route)
+#
+# The tree step balances the column's clock gates against its free registers
+# with the placement estimate of the clock wires (set_wire_rc -clock -layer
+# M5). In isiro_attn_final_13 the worst setup path ran from the row
+# finisher's beat_mean[29], clocked at 1,009 ps at SS behind gclk[0], into
+# g_beat[2].u_center/near_step[187], clocked at 859 ps behind gclk[3]: the
+# two gated branches stood 150 ps apart on the routed wires. Here each
+# gate's registers are timed on global-route parasitics. A gate whose
+# registers capture a path shorter of setup than any path they launch gets
+# delay buffers ahead of its clock pin; one whose registers launch the
+# shorter path gives back buffers of its own delay chain from the tree
+# step. The two sides end about even, within one buffer's delay. Then
+# setup and hold are repaired on the same parasitics, and the touched nets
+# routed again incrementally.
+#
+# GRT_BALANCE      1 to edit, 0 to report only. Off in the flow: on the
+#                  tile's tree, with the condition that one side be short
+#                  taken out so that it had something to edit, 28 buffers
+#                  ahead of 9 gates cost setup on clock gate enables (-40.0
+#                  to -112.3 ps) that the launch measure below did not see,
+#                  and repair_timing then stopped on EST-0104.
+# GRT_BALANCE_STEP estimated delay of one BUFx4 in a chain, ps
+# GRT_BALANCE_MAX  most buffers added ahead of one gate
+# GRT_REPAIR       1 to repair setup and hold after the balance
+# GRT_SETUP_ITERATIONS  bound on setup repair's iterations
+
+set block [ord::get_db_block]
+# the constraints of the built tree, whose port delays follow its arrivals
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set ::grt_step $::env(GRT_BALANCE_STEP)
+
+proc grt_gate_above {net} {
+  set name [$net getName]
+  if {[info exists ::grt_gate_cache($name)]} {
+    return $::grt_gate_cache($name)
+  }
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gate [$inst getName]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set input [[$inst findITerm A] getNet]
+      if {$input ne "NULL"} {
+        set gate [grt_gate_above $input]
+      }
+    }
+  }
+  set ::grt_gate_cache($name) $gate
+  return $gate
+}
+
+# registers of each gate, nested gates' registers counted for every gate
+# above them, and the clock arrival of each at the corner loaded first
+proc grt_groups {} {
+  array unset ::grt_gate_cache
+  set block [ord::get_db_block]
+  set ::grt_pins [dict create]
+  set ::grt_times [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set name [$master getName]
+    if {![string match DFF* $name] && ![string match SDF* $name]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/CLK"]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+      utl::error FLW 841 "clock balance: no arrival at [$inst getName]/CLK"
+    }
+    set gate [grt_gate_above [$iterm getNet]]
+    while {1} {
+      dict lappend ::grt_pins $gate $pin
+      dict lappend ::grt_times $gate $arrival
+      if {$gate eq ""} {
+        break
+      }
+      set gate [grt_gate_above [[[[ord::get_db_block] findInst $gate] findITerm CLK] getNet]]
+    }
+  }
+  if {![dict exists $::grt_times ""]} {
+    utl::error FLW 842 "clock balance: no column register found"
+  }
+}
+
+proc grt_mean {list} {
+  return [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+}
+
+proc grt_spread {list} {
+  set sorted [lsort -real $list]
+  return [format "%.1f to %.1f ps, median %.1f" [lindex $sorted 0] [lindex $sorted end] \
+    [lindex $sorted [expr {[llength $sorted] / 2}]]]
+}
+
+proc grt_worst_setup {args} {
+  set worst 1e9
+  foreach path [find_timing_paths {*}$args -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc grt_depth {gate} {
+  set block [ord::get_db_block]
+  set depth 0
+  set above [grt_gate_above [[[$block findInst $gate] findITerm CLK] getNet]]
+  while {$above ne ""} {
+    incr depth
+    set above [grt_gate_above [[[$block findInst $above] findITerm CLK] getNet]]
+  }
+  return $depth
+}
+
+# buffers of the tree step's delay chain ahead of a gate's clock pin
+proc grt_chain_of {gate} {
+  set block [ord::get_db_block]
+  set chain {}
+  set net [[[$block findInst $gate] findITerm CLK] getNet]
+  while {[regexp {^clock_gate_delay_\d+_\d+$} [$net getName]]} {
+    set driver [$block findInst [$net getName]]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set chain [linsert $chain 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc grt_report {label file} {
+  grt_groups
+  set times [dict get $::grt_times ""]
+  utl::info FLW 843 "clock balance: $label, column registers at [grt_spread $times]"
+  # every gate's registers, for comparison with the routed tree
+  set out [open $::env(REPORTS_DIR)/$file w]
+  puts $out "gate,registers,min_ps,mean_ps,max_ps"
+  dict for {gate list} $::grt_times {
+    set sorted [lsort -real $list]
+    puts $out [format "%s,%d,%.1f,%.1f,%.1f" [expr {$gate eq "" ? "(all)" : $gate}] [llength $list] \
+      [lindex $sorted 0] [grt_mean $list] [lindex $sorted end]]
+  }
+  close $out
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+  report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+}
+
+grt_report "global-route parasitics" clock_gates_grt.csv
+set median [lindex [lsort -real [dict get $::grt_times ""]] [expr {[llength [dict get $::grt_times ""]] / 2}]]
+
+# every gate, outermost first; a gate below one that changes is left alone
+set order {}
+dict for {gate times} $::grt_times {
+  if {$gate ne ""} {
+    lappend order [list [grt_depth $gate] $gate]
+  }
+}
+# edits are made inside an incremental global route, so that the router
+# knows the nets that they create (a trial on the tile, with the nets made
+# before it started, crashed in the router's callback during legalisation)
+if {$::env(GRT_BALANCE)} {
+  global_route -start_incremental
+}
+set moved {}
+set added 0
+set removed 0
+set index 0
+set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach entry [lsort -integer -index 0 $order] {
+  set gate [lindex $entry 1]
+  set above [grt_gate_above [[[$block findInst $gate] findITerm CLK] getNet]]
+  set skip 0
+  while {$above ne ""} {
+    if {[lsearch -exact $moved $above] >= 0} {
+      set skip 1
+    }
+    set above [grt_gate_above [[[$block findInst $above] findITerm CLK] getNet]]
+  }
+  if {$skip} {
+    continue
+  }
+  set pins [dict get $::grt_pins $gate]
+  set cells {}
+  foreach pin $pins {
+    lappend cells [$pin instance]
+  }
+  set launch [grt_worst_setup -from $pins]
+  set capture [grt_worst_setup -to $cells]
+  set mean [grt_mean [dict get $::grt_times $gate]]
+  set shift [expr {int(($launch - $capture) / (2 * $::grt_step))}]
+  if {$shift == 0 || ($launch >= 0 && $capture >= 0)} {
+    continue
+  }
+  set clock_pin [[$block findInst $gate] findITerm CLK]
+  if {$shift > 0} {
+    # captures short: the gate later
+    set count [expr {min($shift, $::env(GRT_BALANCE_MAX))}]
+    utl::info FLW 844 [format "clock balance: %s (%d registers at %.1f ps, median %.1f) launches at %.1f ps and captures at %.1f ps; %d buffers added" \
+      $gate [llength $pins] $mean $median $launch $capture $count]
+    if {!$::env(GRT_BALANCE)} {
+      continue
+    }
+    lassign [[$block findInst $gate] getLocation] x y
+    set net [$clock_pin getNet]
+    for {set position 0} {$position < $count} {incr position} {
+      set buffer [odb::dbInst_create $block $master grt_gate_delay_${index}_$position]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block grt_gate_delay_${index}_$position]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    incr index
+    incr added $count
+  } else {
+    # launches short: buffers of the gate's own chain come off
+    set chain [grt_chain_of $gate]
+    set count [expr {min(-$shift, [llength $chain])}]
+    utl::info FLW 845 [format "clock balance: %s (%d registers at %.1f ps, median %.1f) launches at %.1f ps and captures at %.1f ps; %d of %d chain buffers removed" \
+      $gate [llength $pins] $mean $median $launch $capture $count [llength $chain]]
+    if {$count == 0 || !$::env(GRT_BALANCE)} {
+      continue
+    }
+    set keep [expr {[llength $chain] - $count}]
+    set first [lindex $chain $keep]
+    set net [[$first findITerm A] getNet]
+    $clock_pin disconnect
+    foreach buffer [lrange $chain $keep end] {
+      $buffer setDoNotTouch 0
+      set output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+    $clock_pin connect $net
+    incr removed $count
+  }
+  lappend moved $gate
+}
+utl::info FLW 846 "clock balance: [llength $moved] gates changed, $added buffers added, $removed removed"
+
+proc grt_reroute {name} {
+  global_connect
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_$name.rpt
+  estimate_parasitics -global_routing
+}
+
+# the chains are connected to the supplies before they are kept from repair,
+# since global_connect skips cells marked do-not-touch
+if {$::env(GRT_BALANCE)} {
+  global_connect
+  set_dont_touch [get_cells -quiet grt_gate_delay_*]
+  grt_reroute balance
+  if {[llength $moved] > 0} {
+    grt_report "after the balance" clock_gates_balance.csv
+  }
+}
+
+# setup and hold on global-route parasitics, with the constraints of the
+# built tree
+if {$::env(GRT_REPAIR)} {
+  # as the flow's own repair after global routing: the repair runs on the
+  # global-route parasitics, outside an incremental route (inside one, it
+  # stopped on EST-0104 in a trial on the tile), and the nets that it and
+  # the legaliser change are routed again after it
+  repair_timing_helper -setup -max_iterations $::env(GRT_SETUP_ITERATIONS)
+  repair_timing_helper -hold
+  global_route -start_incremental
+  grt_reroute repair
+  grt_report "after repair" clock_gates_repair.csv
+}
+write_guides $::env(RESULTS_DIR)/route.guide
