@@ -17,8 +17,9 @@ The picture is the routed tile at its outline of 58.752 x 141.21 um (run
 
 The tile `attn_tile` is **signed off**: `signoff run` gives SIGNOFF PASS on
 run `attn_tile_route_3` (commit c3bdb81), and again, with the same figures, on
-its rebuild `attn_tile_route_4` (commit 49bc678) and on `attn_tile_route_5`,
-built by `make signoff` from a clean checkout (commit 02092d2). The top
+its rebuild `attn_tile_route_4` (commit 49bc678), on `attn_tile_route_5`,
+built by `make signoff` from a clean checkout (commit 02092d2), and on
+`attn_tile_route_6`, built the same way from commit 4be1cb8. The top
 `isiro_attn` is **not signed off**. Its best full `signoff` run is
 `isiro_attn_final_12`, on run 11 repaired with 3,118 added cells and routed
 again from scratch by `make top-eco-route` (variant `ecor`, commit
@@ -33,9 +34,14 @@ rebuilt by `make signoff` from a clean checkout as far as the SLVT swap
 ps of setup at SS (run 11 at the same stage: -72.9 ps), misses hold by
 up to 80.3 ps on scan links that the routed repair takes up, and misses
 slew on 20 pins, clock slew on one pin and the VSS drop limit (2.50%)
-(`runs/make_signoff_1.rst`). Run 14 takes run 13's database through the
+(`runs/make_signoff_1.rst`). Run 14 took run 13's database through the
 routed repair with fixes for the last two (commits 0f236be to d3ef2a6,
-`runs/make_signoff_2.rst`); it has no sign-off yet.
+`runs/make_signoff_2.rst`); its detailed routing was in its third
+iteration when its working session ended, and the build folder did not
+survive, so it has no sign-off. Run 15 (`runs/make_signoff_3.rst`)
+rebuilt both levels from a clean checkout of commit 4be1cb8 as far as the
+top's tree step, with the same figures as run 13, and tried the new
+global route step of commit 5c83302 on the top.
 
 ## Targets and results
 
@@ -272,14 +278,27 @@ Open:
   buffers went (the reroute now keeps 15% of each layer rather than 25%),
   and its second was killed for memory at 49 GB in detailed routing inside
   the repair's session (detailed routing now runs in a session of its
-  own, at 6 threads). Its detailed routing had not ended when the working
-  session ended, so it has no sign-off.
+  own, at 6 threads). That routing was in its third iteration (19,102
+  violations) when the working session ended, and its log and database
+  were lost with the build folder, so it has no sign-off.
 - The cause of the setup misses at SS: in `isiro_attn_final_13` the worst
   path's data take 914 ps of the 1,000 ps period, but its launching
   register (behind the row finisher's `gclk[0]`) is clocked 150 ps after
   its capturing one (behind `gclk[3]`). The tree step balances the gated
   branches with the placement estimate of clock wires, and routing moves
   them apart; the routed repair's useful skew delays single registers only.
+  Since commit 5c83302 the top's global route stage times the column's
+  registers by clock gate on global-route parasitics, reports what a
+  balance for setup would change, and repairs setup and hold on those
+  parasitics before detailed routing (`flow/isiro_attn/grt_balance.tcl`).
+  Its gate edits are off: on the tile's tree they cost 72 ps at clock gate
+  enables that the script's measure did not foresee, and the repair after
+  them stopped on EST-0104 (`runs/make_signoff_3.rst`). On run 15's top,
+  global-route parasitics put those two branches 19 ps apart, and the
+  whole column about 170 ps later than the placement estimate: the split
+  arises in detailed routing, and a balance on global-route parasitics
+  would not have found it. They do show sign-off's worst hold endpoint
+  (-42.5 ps), which the step's hold repair now takes up.
 - A patch on the rerouted top for these three (`make top-eco-patch`,
   variant `ecop`) was cut off when its machine was shut down, and the
   databases of run 11 and its repairs were lost with it.
@@ -289,8 +308,8 @@ Open:
   17,000 cells for the top do not provide for it (`signoff/pending`).
 - The top's mutants: 25 of 30 caught against 26; the five survivors change
   no port, and the check's proof that would set them aside still reports the
-  design too large with `signoff` 1.6d, tried again in `isiro_attn_final_12`
-  and on the RTL of commit 037445b (`signoff/pending`).
+  design too large with `signoff` 1.6d, tried again in `isiro_attn_final_12`,
+  on the RTL of commit 037445b and on commit eadc950 (`signoff/pending`).
 - `make signoff` from a clean checkout has not run to its end. Since
   commit d3ef2a6 the routed repair is two stages (`top-eco-edit`,
   `top-eco-route`), and its split changes an input of the SLVT swap, so
@@ -299,7 +318,10 @@ Open:
   verdict after 5 h 41 min, and the
   chain to `ecor` adds about 3 hours of repair and routing, so the whole
   target takes longer than one working session on this machine. It
-  resumes from its stage digests in the same `build/`. Run 13's placement
+  resumes from its stage digests in the same `build/`. On the machine of
+  run 15 every stage took about twice as long (the tile 2 h 16 min, the
+  top's placement 57 and its tree 57 minutes), and the build folder under
+  `/var/cache` did not survive from run 14's session to run 15's. Run 13's placement
   is 28 ps worse than run 9's (-55.1 against -27.4 ps, all in the row
   finisher's FP32 adders), and after the SLVT swap its register paths read
   -59.7 ps in the flow's timing against run 11's -72.4 ps.
