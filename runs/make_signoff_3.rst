@@ -138,6 +138,12 @@ What this shows:
   from the later clock) are not those of the routed top, so setup repair
   on these parasitics spends effort that routing may not need.
 
-Setup repair was at its 118th iteration (-65.0 ps, the row finisher's
-``u_merge_diff``) at 19:33, when the working session's runs were stopped
-for the landing; its end and the hold repair were not reached.
+Setup repair on global-route parasitics took 347 seconds and ended short
+(RSZ-0062): -146.1 to -64.8 ps, total -26.3 to -22.1 ns, with 1,910 cells
+to another Vt, 32 upsized, 59 buffers added and 6 removed; the worst
+endpoint left is ``u_row_finisher/g_beat[3].u_center/near_step[187]``,
+the centering adder of sign-off's worst path. Hold repair then found
+1,200 endpoints under its 15 ps margin, and was still at work, near
+-15.7 ps on a ``u_stream_in`` scan link, when the working session's runs
+were stopped for the landing; the incremental reroute after it and the
+detailed routing were not reached.

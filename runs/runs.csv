@@ -60,4 +60,4 @@ isiro_attn_ecor_14c,isiro_attn,routed repair detailed route on its own at 6 thre
 attn_tile_route_6,attn_tile,GDS by make signoff from a clean checkout of commit 4be1cb8 (SIGNOFF PASS),12.0,0.0,3.8,0,0,5403.3
 isiro_attn_place_15,isiro_attn,placement (make signoff from a clean checkout; as run 13),-55.1,-5118.2,-57.2,0,,20882.1
 isiro_attn_cts_15,isiro_attn,clock tree with hold chains (as run 13; make signoff stopped here),-44.9,,0.0,,,
-isiro_attn_grt_15,isiro_attn,global route trial with the clock gate report on global-route parasitics (repair not ended),-146.1,-26270.9,-42.5,0,,
+isiro_attn_grt_15,isiro_attn,global route trial with the clock gate report on global-route parasitics (before repair; setup repair reached -64.8; hold repair not ended),-146.1,-26270.9,-42.5,0,,
