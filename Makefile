@@ -6,9 +6,13 @@ CELL_LEFS = $(LEF)/asap7_tech_1x_201209.lef $(LEF)/asap7sc7p5t_28_L_1x_220121a.l
             $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 TILE_RESULTS = build/attn_tile/results/asap7/attn_tile/base
 TOP_RESULTS = build/isiro_attn/results/asap7/isiro_attn/base
-# the top's final database: ecor is the repaired copy that top-eco-route
-# writes from top-eco's
-TOP_VARIANT ?= ecor
+# the top's final database: eco is the routed top after the SLVT swap in
+# place (top-eco), which needs no new routing. The repairs that the routed
+# repair (ecor) made with a second detailed routing of every net, which
+# has not yet ended within a working session, now run before the first: the band's top row is kept
+# free from placement on (global_place.tcl), and clock pin slew, slew and
+# hold are repaired on global-route parasitics (grt_balance.tcl).
+TOP_VARIANT ?= eco
 TOP_FINAL = build/isiro_attn/results/asap7/isiro_attn/$(TOP_VARIANT)
 
 # Each level runs at a fixed thread count, so that its runs repeat exactly.
@@ -93,27 +97,47 @@ tile-picture:
 	$(KLAYOUT_PYTHON) flow/picture.py build/attn_tile_picture.def runs/attn_tile_$(PICTURE_NAME).png \
 	  300 700 $(CELL_LEFS)
 
-# top, on the views of the routed tile
-# The top's database holds the tile's LEF from synthesis on, so top-synth
-# follows tile-abstract. The LEF is the same from placement on, so the top
-# can start on the placed tile's views, and take the routed tile's Liberty
-# before its clock tree.
+# views of the placed tile, for the top's first stages
+# The tile's outline, pins and supply straps are fixed at its floorplan, and
+# its abstract LEF obstructs every layer that holds a shape, which the placed
+# tile's grid already does on M1 to M6; the routed tile's LEF is checked to
+# be the same before the top's tree step (top-cts). The top's synthesis,
+# floorplan and placement therefore run on these views, beside the tile's
+# tree and routing, and the top's tree step and every stage after it read
+# the routed tile's Liberty. The views are written from a copy of the placed
+# database in a flow variant of their own (early), one corner a session.
+TILE_EARLY = build/attn_tile/results/asap7/attn_tile/early
+TOP_EARLY = $(TOP) TILE_VIEWS=$(TILE_EARLY)
+
+tile-views-early:
+	for corner in slow fast typical; do \
+	  $(STAGE) tile-views-early-$$corner --after tile-place $(TILE_INPUTS) \
+	    --outputs $(TILE_EARLY)/attn_tile_$$corner.lib $(TILE_EARLY)/attn_tile.lef -- \
+	    sh -c "mkdir -p $(TILE_EARLY) && cp $(TILE_RESULTS)/3_place.odb $(TILE_EARLY)/3_place.odb && \
+	      $(TILE) FLOW_VARIANT=early run RUN_SCRIPT=flow/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner \
+	      CORNERS=$$corner ABSTRACT_STAGE=3_place" || exit 1; \
+	done
+
+# top: synthesis, floorplan and placement on the placed tile's views
+# The top's database holds the tile's LEF from synthesis on.
 top-synth:
-	$(STAGE) top-synth --after tile-abstract-slow tile-abstract-fast tile-abstract-typical $(TOP_INPUTS) \
+	$(STAGE) top-synth --after tile-views-early-slow tile-views-early-fast tile-views-early-typical $(TOP_INPUTS) \
 	  --outputs $(TOP_RESULTS)/1_synth.odb -- \
-	  $(TOP) do-yosys-canonicalize do-yosys do-1_synth
+	  $(TOP_EARLY) do-yosys-canonicalize do-yosys do-1_synth
 
 top-floorplan:
 	$(STAGE) top-floorplan --after top-synth $(TOP_INPUTS) --outputs $(TOP_RESULTS)/2_floorplan.odb -- \
-	  $(TOP) do-floorplan
+	  $(TOP_EARLY) do-floorplan
 
 top-place:
 	$(STAGE) top-place --after top-floorplan $(TOP_INPUTS) --outputs $(TOP_RESULTS)/3_place.odb -- \
-	  sh -c '$(TOP) do-place && $(TOP) $(REPORT)'
+	  sh -c '$(TOP_EARLY) do-place && $(TOP_EARLY) $(REPORT)'
 
+# top: the tree and every later stage on the routed tile's views
 top-cts:
-	$(STAGE) top-cts --after top-place $(TOP_INPUTS) --outputs $(TOP_RESULTS)/4_cts.odb -- \
-	  $(TOP) do-cts
+	$(STAGE) top-cts --after top-place tile-abstract-slow tile-abstract-fast tile-abstract-typical $(TOP_INPUTS) \
+	  --outputs $(TOP_RESULTS)/4_cts.odb -- \
+	  sh -c '$(PYTHON) scripts/same_lef.py $(TILE_EARLY)/attn_tile.lef $(TILE_RESULTS)/attn_tile.lef && $(TOP) do-cts'
 
 # After global routing, the column's registers are timed by clock gate on
 # global-route parasitics, and setup and hold repaired on them, before
@@ -282,7 +306,7 @@ test-function: test-model
 	signoff run signoff/isiro_attn.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/isiro_attn
 
 test-flow: ci-flow
-	$(MAKE) tile-abstract ABSTRACT_STAGE=3_place
+	$(MAKE) tile-views-early
 	$(MAKE) top-synth
 
 test-early:
@@ -366,13 +390,18 @@ scan-sim:
 .PHONY: signoff
 
 TILE_SIGNOFF_JOBS ?= 6
-TOP_STAGES = top-synth top-floorplan top-place top-cts top-route top-finish \
+TOP_STAGES = top-cts top-route top-finish \
   $(if $(filter eco ecor ecop,$(TOP_VARIANT)),top-eco) $(if $(filter ecor ecop,$(TOP_VARIANT)),top-eco-edit top-eco-route) \
   $(if $(filter ecop,$(TOP_VARIANT)),top-eco-patch) top-gds
 
 signoff:
-	$(MAKE) tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-abstract
+	$(MAKE) tile-synth tile-floorplan tile-place tile-views-early
 	mkdir -p build/logs
+	$(MAKE) tile-cts tile-route tile-finish tile-abstract > build/logs/tile_flow.log 2>&1 & tile=$$!; \
+	$(MAKE) top-synth top-floorplan top-place; early=$$?; \
+	wait $$tile; tile_flow=$$?; \
+	tail -n 5 build/logs/tile_flow.log; \
+	if [ $$tile_flow -ne 0 ] || [ $$early -ne 0 ]; then echo "signoff: the tile's flow or the top's placement failed"; exit 1; fi
 	status=0; \
 	signoff run signoff/attn_tile.toml -j $(TILE_SIGNOFF_JOBS) > build/logs/signoff_attn_tile.log 2>&1 & tile=$$!; \
 	$(MAKE) $(TOP_STAGES); flow=$$?; \
