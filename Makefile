@@ -151,8 +151,11 @@ top-cts:
 # measure of each gate's launching paths did not foresee. The script and its
 # settings are inputs of this stage alone, so the stages before it keep
 # their digests.
+# The same step gives register clock pins over 80 ps at the slow corner a
+# buffer of their own (at most 64), repairs slew and capacitance, and opens
+# the band's top row for the filler cells.
 TOP_GRT = POST_GLOBAL_ROUTE_TCL=flow/isiro_attn/grt_balance.tcl GRT_BALANCE=0 GRT_BALANCE_STEP=24 \
-  GRT_BALANCE_MAX=4 GRT_REPAIR=1 GRT_SETUP_ITERATIONS=100
+  GRT_BALANCE_MAX=4 GRT_REPAIR=1 GRT_SETUP_ITERATIONS=100 GRT_CLOCK_SLEW=80 GRT_CLOCK_SLEW_MAX=64
 
 top-route:
 	$(STAGE) top-route --after top-cts $(TOP_ROUTE_INPUTS) --outputs $(TOP_RESULTS)/5_route.odb -- \

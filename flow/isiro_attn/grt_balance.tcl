@@ -24,6 +24,9 @@
 # GRT_BALANCE_MAX  most buffers added ahead of one gate
 # GRT_REPAIR       1 to repair setup and hold after the balance
 # GRT_SETUP_ITERATIONS  bound on setup repair's iterations
+# GRT_CLOCK_SLEW   register clock pins over this slew (ps, slow corner) get
+#                  a buffer of their own
+# GRT_CLOCK_SLEW_MAX  most such buffers
 
 set block [ord::get_db_block]
 # the constraints of the built tree, whose port delays follow its arrivals
@@ -276,9 +279,71 @@ if {$::env(GRT_BALANCE)} {
   }
 }
 
+# a buffer at each register clock pin whose slew is near the limit
+# isiro_attn_final_13 missed the clock slew limit (60 ps at TT) on one
+# register, u_row_finisher/drain_hop_east[2], at 84.0 ps: a BUFx8 of the
+# register tree drove it beside eight leaf buffers, about 80 um away, and
+# the flow's timing of the routed top gave it 93 ps at the slow corner.
+# Taking that driver up to BUFx12f gave 98 ps on its loads for 107 in a
+# trial on the routed database, since the wire sets the slew. Registers
+# whose clock pin is over GRT_CLOCK_SLEW ps at the slow corner on
+# global-route parasitics therefore get a BUFx4 of their own beside the pin,
+# driven from the same net, as the routed repair (eco_prepare.tcl) gave
+# them; it makes the register's clock about 20 ps later, which the repair
+# below sees. At most GRT_CLOCK_SLEW_MAX pins, the slowest first, get one.
+# The buffers are made inside an incremental global route, as the balance's.
+set over {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $::env(GRT_CLOCK_SLEW)} {
+    lappend over [list $slew $pin]
+  }
+}
+set over [lsort -real -decreasing -index 0 $over]
+utl::info FLW 847 "clock slew: [llength $over] register clock pins over $::env(GRT_CLOCK_SLEW) ps at the slow corner on global-route parasitics"
+if {[llength $over] > $::env(GRT_CLOCK_SLEW_MAX)} {
+  utl::warn FLW 848 "clock slew: only the $::env(GRT_CLOCK_SLEW_MAX) slowest get a buffer"
+  set over [lrange $over 0 [expr {$::env(GRT_CLOCK_SLEW_MAX) - 1}]]
+}
+if {[llength $over] > 0} {
+  global_route -start_incremental
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set index 0
+  foreach entry $over {
+    lassign $entry slew pin
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set name clock_slew_grt_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {[$box xMin] / $site * $site}] [lindex [[$iterm getInst] getLocation] 1]
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    set out [odb::dbNet_create $block $name]
+    $out setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $iterm connect $out
+    utl::info FLW 849 "clock slew: [get_full_name $pin] at [format %.1f $slew] ps on [$net getName] ([llength [$net getITerms]] pins), now behind $name"
+    incr index
+  }
+  grt_reroute clock_slew
+  foreach entry $over {
+    set pin [lindex $entry 1]
+    if {[get_property $pin slew_max] > $::env(GRT_CLOCK_SLEW)} {
+      utl::warn FLW 850 "clock slew: [get_full_name $pin] still at [format %.1f [get_property $pin slew_max]] ps"
+    }
+  }
+}
+
 # setup and hold on global-route parasitics, with the constraints of the
 # built tree
+# Slew and capacitance are repaired first, with the flow's slew margin, on
+# the same parasitics: isiro_attn_final_13 missed the slew limit on 20 pins,
+# on nets that the placement estimate had kept under it.
 if {$::env(GRT_REPAIR)} {
+  repair_design_helper
   # as the flow's own repair after global routing: the repair runs on the
   # global-route parasitics, outside an incremental route (inside one, it
   # stopped on EST-0104 in a trial on the tile), and the nets that it and
@@ -289,4 +354,31 @@ if {$::env(GRT_REPAIR)} {
   grt_reroute repair
   grt_report "after repair" clock_gates_repair.csv
 }
+
+# the band's top row opens again once every cell is legalised
+# global_place.tcl blocked it outside the column, so that no cell stands on
+# its weakly strapped VSS rail; the filler placement after detailed routing
+# respects blockages, so they come off here and the row is filled like
+# every other.
+set tile_y [[[$block findInst u_tile_0] getBBox] yMin]
+set row_box ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $tile_y && ($row_box eq "" || [$box yMax] > [$row_box yMax])} {
+    set row_box $box
+  }
+}
+set opened 0
+set in_row 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box yMin] == [$row_box yMin] && [$box yMax] == [$row_box yMax]} {
+    odb::dbBlockage_destroy $blockage
+    incr opened
+  }
+}
+if {$opened == 0} {
+  utl::error FLW 851 "band: no blockage found in the top row ([expr {[$row_box yMin] / 1000.0}] um)"
+}
+utl::info FLW 852 "band: $opened blockages taken off the top row"
 write_guides $::env(RESULTS_DIR)/route.guide
