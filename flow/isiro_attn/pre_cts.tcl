@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/pre_cts.tcl
+source $::env(FLOW_DIR)/isiro_attn/tile_obs.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
