@@ -16,6 +16,16 @@ export SLOW_BLOCK_LIBS = $(TILE_VIEWS)/attn_tile_slow.lib
 export FAST_BLOCK_LIBS = $(TILE_VIEWS)/attn_tile_fast.lib
 export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
 
+# wire parasitics
+# The platform's per-layer RC gives M5 0.172 fF/um, where the routed tile
+# extracts 0.106 (M4 0.150 for 0.189, M6 0.128 for 0.176). On it, the top's
+# column registers read a median clock arrival of 1,130 ps at global route
+# against a mean of 1,007.5 ps on a routed top, and the tile's clock gates
+# came out 37 to 56 ps earlier once routed, unevenly by gate. The top's
+# estimates take the values fitted to the routed tile's extraction
+# instead (992 ps at global route).
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/isiro_attn/layer_rc.tcl
+
 # floorplan
 include $(FLOW_DIR)/floorplan.mk
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)

@@ -10,7 +10,7 @@ read_spef $::env(RESULTS_DIR)/eco_start.spef
 # every net, and read after it they stop repair_design (EST-0104), so only
 # the source is set.
 if {$::env(ECO_SKEW) || $::env(ECO_SLEW_REPAIR) || $::env(ECO_SETUP_ITERATIONS) > 0 || $::env(ECO_HOLD_REPAIR)} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(LAYER_PARASITICS_FILE)
   est::set_parasitics_src placement
 }
 set ::clock_tree_built 1

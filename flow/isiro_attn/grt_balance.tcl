@@ -279,6 +279,21 @@ if {$::env(GRT_BALANCE)} {
   }
 }
 
+# setup and hold on global-route parasitics, with the constraints of the
+# built tree
+# Slew and capacitance are repaired first, with the flow's slew margin, on
+# the same parasitics: isiro_attn_final_13 missed the slew limit on 20 pins,
+# on nets that the placement estimate had kept under it.
+if {$::env(GRT_REPAIR)} {
+  repair_design_helper
+  # as the flow's own repair after global routing: the repair runs on the
+  # global-route parasitics, outside an incremental route (inside one, it
+  # stopped on EST-0104 in a trial on the tile), and the nets that it and
+  # the legaliser change are routed again after it
+  repair_timing_helper -setup -max_iterations $::env(GRT_SETUP_ITERATIONS)
+  repair_timing_helper -hold
+}
+
 # a buffer at each register clock pin whose slew is near the limit
 # isiro_attn_final_13 missed the clock slew limit (60 ps at TT) on one
 # register, u_row_finisher/drain_hop_east[2], at 84.0 ps: a BUFx8 of the
@@ -289,9 +304,11 @@ if {$::env(GRT_BALANCE)} {
 # whose clock pin is over GRT_CLOCK_SLEW ps at the slow corner on
 # global-route parasitics therefore get a BUFx4 of their own beside the pin,
 # driven from the same net, as the routed repair (eco_prepare.tcl) gave
-# them; it makes the register's clock about 20 ps later, which the repair
-# below sees. At most GRT_CLOCK_SLEW_MAX pins, the slowest first, get one.
-# The buffers are made inside an incremental global route, as the balance's.
+# them; it makes the register's clock about 20 ps later. At most
+# GRT_CLOCK_SLEW_MAX pins, the slowest first, get one.
+# The buffers are made inside the incremental global route that follows the
+# repairs, since repair_design after a reroute of their own stopped on
+# EST-0104 in run 16; the repairs do not see their 20 ps.
 set over {}
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
@@ -305,8 +322,8 @@ if {[llength $over] > $::env(GRT_CLOCK_SLEW_MAX)} {
   utl::warn FLW 848 "clock slew: only the $::env(GRT_CLOCK_SLEW_MAX) slowest get a buffer"
   set over [lrange $over 0 [expr {$::env(GRT_CLOCK_SLEW_MAX) - 1}]]
 }
+global_route -start_incremental
 if {[llength $over] > 0} {
-  global_route -start_incremental
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
   set index 0
   foreach entry $over {
@@ -328,32 +345,15 @@ if {[llength $over] > 0} {
     utl::info FLW 849 "clock slew: [get_full_name $pin] at [format %.1f $slew] ps on [$net getName] ([llength [$net getITerms]] pins), now behind $name"
     incr index
   }
-  grt_reroute clock_slew
-  foreach entry $over {
-    set pin [lindex $entry 1]
-    if {[get_property $pin slew_max] > $::env(GRT_CLOCK_SLEW)} {
-      utl::warn FLW 850 "clock slew: [get_full_name $pin] still at [format %.1f [get_property $pin slew_max]] ps"
-    }
+}
+grt_reroute repair
+foreach entry $over {
+  set pin [lindex $entry 1]
+  if {[get_property $pin slew_max] > $::env(GRT_CLOCK_SLEW)} {
+    utl::warn FLW 850 "clock slew: [get_full_name $pin] still at [format %.1f [get_property $pin slew_max]] ps"
   }
 }
-
-# setup and hold on global-route parasitics, with the constraints of the
-# built tree
-# Slew and capacitance are repaired first, with the flow's slew margin, on
-# the same parasitics: isiro_attn_final_13 missed the slew limit on 20 pins,
-# on nets that the placement estimate had kept under it.
-if {$::env(GRT_REPAIR)} {
-  repair_design_helper
-  # as the flow's own repair after global routing: the repair runs on the
-  # global-route parasitics, outside an incremental route (inside one, it
-  # stopped on EST-0104 in a trial on the tile), and the nets that it and
-  # the legaliser change are routed again after it
-  repair_timing_helper -setup -max_iterations $::env(GRT_SETUP_ITERATIONS)
-  repair_timing_helper -hold
-  global_route -start_incremental
-  grt_reroute repair
-  grt_report "after repair" clock_gates_repair.csv
-}
+grt_report "after repair" clock_gates_repair.csv
 
 # the band's top row opens again once every cell is legalised
 # global_place.tcl blocked it outside the column, so that no cell stands on
@@ -369,7 +369,6 @@ foreach row [$block getRows] {
   }
 }
 set opened 0
-set in_row 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   if {![$blockage isSoft] && [$box yMin] == [$row_box yMin] && [$box yMax] == [$row_box yMax]} {
