@@ -61,3 +61,9 @@ attn_tile_route_6,attn_tile,GDS by make signoff from a clean checkout of commit 
 isiro_attn_place_15,isiro_attn,placement (make signoff from a clean checkout; as run 13),-55.1,-5118.2,-57.2,0,,20882.1
 isiro_attn_cts_15,isiro_attn,clock tree with hold chains (as run 13; make signoff stopped here),-44.9,,0.0,,,
 isiro_attn_grt_15,isiro_attn,global route trial with the clock gate report on global-route parasitics (before repair; setup repair reached -64.8; hold repair not ended),-146.1,-26270.9,-42.5,0,,
+attn_tile_route_7,attn_tile,GDS from a clean checkout (run 16; SIGNOFF PASS),12.0,0.0,3.8,0,0,5403.3
+isiro_attn_place_16,isiro_attn,placement on the placed tile's views (run 16),-55.1,-5175.4,-0.6,0,,20883.0
+isiro_attn_cts_16,isiro_attn,clock tree with hold chains (platform wire model),-44.9,,0.0,,,
+isiro_attn_grt_16,isiro_attn,global route step on the platform wire model (stopped on EST-0104 in repair_design after the clock pin buffer's reroute),-103.9,-26298.3,-39.9,0,,
+isiro_attn_cts_rc16,isiro_attn,clock tree with hold chains from run 16's placement (fitted wire model),-21.5,,0.1,,,
+isiro_attn_grt_rc16,isiro_attn,global route step on the fitted wire model (before repair),-56.9,-11259.9,-15.9,0,,

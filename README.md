@@ -41,7 +41,17 @@ iteration when its working session ended, and the build folder did not
 survive, so it has no sign-off. Run 15 (`runs/make_signoff_3.rst`)
 rebuilt both levels from a clean checkout of commit 4be1cb8 as far as the
 top's tree step, with the same figures as run 13, and tried the new
-global route step of commit 5c83302 on the top.
+global route step of commit 5c83302 on the top. Run 16
+(`runs/make_signoff_4.rst`) rebuilt both levels again with the top's
+first stages on the placed tile's views (the tile SIGNOFF PASS again,
+`attn_tile_route_7`) and took the top to global route. It traced the gap
+between the flow's clock estimates and the routed tree to the platform's
+per-layer capacitance, which puts M5 at 0.172 fF/um where the routed tile
+extracts 0.106. The top's flow now estimates wires with values fitted to
+the routed tile (`flow/isiro_attn/layer_rc.tcl`). From the same placement
+that took the top after its tree from -44.9 to -21.5 ps, and at global
+route from -103.9 to -56.9 ps of setup and from -39.9 to -15.9 ps of
+hold. No top with it has been routed yet.
 
 ## Targets and results
 
@@ -113,23 +123,33 @@ the synthesized top.
 The flow is run by stage, each from the database of the one before:
 
     make tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-abstract
-    make top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-eco-route
+    make tile-views-early top-synth top-floorplan top-place
+    make top-cts top-route top-finish top-eco top-gds
 
-`top-eco` repairs the routed top in place as a flow variant of its own
-(`eco`), and `top-eco-route` adds cells to that copy and routes it again
-(`ecor`), which is the database that sign-off judges (`-D variant=eco` or
-`-D variant=base` for the earlier ones). `top-eco-patch` patches `ecor`
-with incremental routing (`ecop`).
+The top's synthesis, floorplan and placement run on views of the placed
+tile (`tile-views-early`, variant `early`), whose LEF is the routed tile's
+own, since the tile's outline, pins and supply straps are fixed at its
+floorplan. `top-cts` checks that the two LEF files are the same
+(`scripts/same_lef.py`) and reads the routed tile's Liberty from there on.
+`top-route` repairs the top on global-route parasitics before detailed
+routing (`flow/isiro_attn/grt_balance.tcl`), and `top-eco` swaps LVT cells
+on paths short of setup to SLVT on the routed top in place, as the
+variant `eco`, which is the database that sign-off judges (`-D
+variant=base` for the one before). `top-eco-edit` and `top-eco-route`
+(variant `ecor`) add cells to that copy and route every net again, and
+`top-eco-patch` patches `ecor` with incremental routing (`ecop`); neither
+is part of `make signoff` any more.
 
 A stage runs again only when the content of its inputs, its command or a
 stage before it has changed (`scripts/stage.py`, with a digest of each
 stage in `build/stamps`). The repair stages' scripts are inputs of those
 stages alone. The top's GDS is merged by `make top-gds` for the variant
-that sign-off judges (`TOP_VARIANT`, `ecor` by default) and for no other.
+that sign-off judges (`TOP_VARIANT`, `eco` by default) and for no other.
 
 `make signoff` runs all of these from a clean checkout, and takes up where
-an earlier run in the same `build/` stopped. The tile's `signoff run` goes
-beside the top's flow, then come the top's `signoff run` and the
+an earlier run in the same `build/` stopped. The top's first three stages
+run beside the tile's tree and routing, the tile's `signoff run` beside
+the top's later stages, and then come the top's `signoff run` and the
 project's own checks, which are also targets of their own:
 
 | target | check |
@@ -143,7 +163,12 @@ Each of them was seen to fail on a bad input: flat timing on a missing
 netlist and on a SPEF with one boundary net taken out, the scan simulation
 on a cut chain, the reset simulation on a stream output left without reset,
 and the floorplan check on logic left in the band and on a tile with 34%
-SLVT cells.
+SLVT cells. So were the two checks inside the chain: `scripts/same_lef.py`
+(the routed tile's LEF against the placed tile's, in `top-cts`) on a
+changed pin line, on an obstruction outside the other file's and on a
+missing file, and `scripts/fit_layer_rc.py` (the top's wire model, from
+the routed tile's extraction) on a SPEF cut short, on nets missing from
+either input and on an empty length table.
 
 `build/` should be a link to a folder under `/var/cache`, so that clean runs
 begin empty. The tile runs at 6 threads and the top at 8 (`TILE_CORES`,
@@ -267,11 +292,13 @@ Open:
   from a register on a tree level that also drives eight leaf buffers
   80 um away; the drop from the band's top row, whose VSS rail runs under
   the tiles' edge where the grid's M5 straps stop short of it, so that it
-  has via stacks outside the column only at x = 0, 280 and 1,080 um. The
-  routed repair now buffers register clock pins over 80 ps at SS and keeps
-  cells off that row (`flow/isiro_attn/eco_prepare.tcl`,
-  `flow/isiro_attn/eco_fill.tcl`); neither has been through sign-off.
-  The lasting fix for the row belongs in the floorplan.
+  has via stacks outside the column only at x = 0, 280 and 1,080 um. Since
+  run 16 the band's top row is blocked outside the column from global
+  placement on and filled after routing, and the global route step buffers
+  register clock pins over 80 ps at SS and repairs slew and hold on
+  global-route parasitics (`flow/isiro_attn/global_place.tcl`,
+  `flow/isiro_attn/grt_balance.tcl`). None of these has been through
+  sign-off.
 - Run 14, the routed repair of run 13's database with those fixes
   (`runs/make_signoff_2.rst`): its first try met 156 gcell edges of
   global-route overflow at the column's north edge, where 1,597 hold
@@ -285,20 +312,17 @@ Open:
   path's data take 914 ps of the 1,000 ps period, but its launching
   register (behind the row finisher's `gclk[0]`) is clocked 150 ps after
   its capturing one (behind `gclk[3]`). The tree step balances the gated
-  branches with the placement estimate of clock wires, and routing moves
-  them apart; the routed repair's useful skew delays single registers only.
-  Since commit 5c83302 the top's global route stage times the column's
-  registers by clock gate on global-route parasitics, reports what a
-  balance for setup would change, and repairs setup and hold on those
-  parasitics before detailed routing (`flow/isiro_attn/grt_balance.tcl`).
-  Its gate edits are off: on the tile's tree they cost 72 ps at clock gate
-  enables that the script's measure did not foresee, and the repair after
-  them stopped on EST-0104 (`runs/make_signoff_3.rst`). On run 15's top,
-  global-route parasitics put those two branches 19 ps apart, and the
-  whole column about 170 ps later than the placement estimate: the split
-  arises in detailed routing, and a balance on global-route parasitics
-  would not have found it. They do show sign-off's worst hold endpoint
-  (-42.5 ps), which the step's hold repair now takes up.
+  branches on an estimate of the clock wires, and routing moves them
+  apart. On the tile, run 16 found the estimate's error in the platform's
+  per-layer capacitance (M5 0.172 fF/um against 0.106 extracted). It
+  clocks every register 37 to 58 ps too late at global route, unevenly by
+  gate, and with M4 and M5 corrected the estimate came within 2 to 9 ps a
+  gate of the routed tree. The top's flow now reads capacitance and
+  resistance fitted to the routed tile's extraction, with which the
+  column's median arrival at global route (992.3 ps) lies near a routed
+  top's mean (1,007.5 ps) instead of 1,130.1 ps. Whether the gated
+  branches stay together once routed is not yet known. The global route
+  step's gate edits stay off (`runs/make_signoff_3.rst`).
 - A patch on the rerouted top for these three (`make top-eco-patch`,
   variant `ecop`) was cut off when its machine was shut down, and the
   databases of run 11 and its repairs were lost with it.
@@ -310,18 +334,19 @@ Open:
   no port, and the check's proof that would set them aside still reports the
   design too large with `signoff` 1.6d, tried again in `isiro_attn_final_12`,
   on the RTL of commit 037445b and on commit eadc950 (`signoff/pending`).
-- `make signoff` from a clean checkout has not run to its end. Since
-  commit d3ef2a6 the routed repair is two stages (`top-eco-edit`,
-  `top-eco-route`), and its split changes an input of the SLVT swap, so
-  the next run repeats the swap (33 minutes) as well. Run 13
-  reached the top's `signoff run` 4 h 32 min after its start and its
-  verdict after 5 h 41 min, and the
-  chain to `ecor` adds about 3 hours of repair and routing, so the whole
-  target takes longer than one working session on this machine. It
-  resumes from its stage digests in the same `build/`. On the machine of
-  run 15 every stage took about twice as long (the tile 2 h 16 min, the
-  top's placement 57 and its tree 57 minutes), and the build folder under
-  `/var/cache` did not survive from run 14's session to run 15's. Run 13's placement
-  is 28 ps worse than run 9's (-55.1 against -27.4 ps, all in the row
-  finisher's FP32 adders), and after the SLVT swap its register paths read
-  -59.7 ps in the flow's timing against run 11's -72.4 ps.
+- `make signoff` from a clean checkout has not run to its end. Run 13
+  reached the top's `signoff run` 4 h 32 min after its start with the SLVT
+  swap as its last stage, which is again the default (`TOP_VARIANT=eco`).
+  The routed repair's second detailed routing is no longer part of the
+  chain, and since run 16 the top's synthesis, floorplan and placement go
+  beside the tile's tree and routing (the top placed 92 minutes after the
+  start, before the tile was routed). On the machines of runs 15 and 16
+  every stage takes about twice as long as in run 13, so the top's
+  detailed routing alone would take about 3 h 20 min, and the whole
+  target longer than one working session. The build folder under
+  `/var/cache` has not survived from one working session to the next
+  since run 14, so it cannot resume either.
+- Run 13's placement is 28 ps worse than run 9's (-55.1 against -27.4 ps,
+  all in the row finisher's FP32 adders), and after the SLVT swap its
+  register paths read -59.7 ps in the flow's timing against run 11's
+  -72.4 ps.
