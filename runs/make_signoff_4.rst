@@ -184,3 +184,28 @@ The median of 992.3 ps at global route lies near the mean arrival of
 model read 1,130.1. Whether the row finisher's gated branches then stay
 together after detailed routing needs a routed top, which this run did
 not reach.
+
+The step's repairs on the fitted model (``rc16``, 37 minutes in the hook,
+63 minutes for the whole global route stage): slew on 38 nets with 64
+buffers, setup with 38 buffers and 1,690 cells resized (1,660 of them in
+Vt), ending short (RSZ-0062), and hold with 1,178 buffers in 22 minutes.
+The band's 43 blockages came off after the last legalisation:
+
+.. code-block:: text
+
+   [INFO FLW-0843] clock balance: after repair, column registers at 375.5 to 1042.6 ps, median 992.3
+   worst slack max -36.4
+   worst slack min 7.2
+   tns max -2554.6
+   u_row_finisher/g_beat[2].u_center/near_step[187]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1857.4 1893.8  -36.4 (VIOLATED)
+   [INFO FLW-0852] band: 43 blockages taken off the top row
+
+   gate,registers,min_ps,mean_ps,max_ps
+   u_row_finisher/g_gclk\[0\].u_clock_gate/u_icg,928,959.4,965.3,969.8
+   u_row_finisher/g_gclk\[3\].u_clock_gate/u_icg,414,961.1,967.6,973.1
+
+The worst paths left are the row finisher's centering adders, whose
+launching and capturing branches stand 2.3 ps apart on this estimate, so
+what is left is the adders' own delay. The output ports ``sp_ready`` and
+``me_valid``, at -114.6 and -86.7 ps in run 15's trial, now meet with 35.0
+and 60.6 ps to spare.

@@ -66,4 +66,4 @@ isiro_attn_place_16,isiro_attn,placement on the placed tile's views (run 16),-55
 isiro_attn_cts_16,isiro_attn,clock tree with hold chains (platform wire model),-44.9,,0.0,,,
 isiro_attn_grt_16,isiro_attn,global route step on the platform wire model (stopped on EST-0104 in repair_design after the clock pin buffer's reroute),-103.9,-26298.3,-39.9,0,,
 isiro_attn_cts_rc16,isiro_attn,clock tree with hold chains from run 16's placement (fitted wire model),-21.5,,0.1,,,
-isiro_attn_grt_rc16,isiro_attn,global route step on the fitted wire model (before repair),-56.9,-11259.9,-15.9,0,,
+isiro_attn_grt_rc16,isiro_attn,global route step on the fitted wire model (before repair: -56.9 ps setup, -11.3 ns, hold -15.9 ps; after its repairs),-36.4,-2554.6,7.2,0,,

@@ -51,7 +51,9 @@ extracts 0.106. The top's flow now estimates wires with values fitted to
 the routed tile (`flow/isiro_attn/layer_rc.tcl`). From the same placement
 that took the top after its tree from -44.9 to -21.5 ps, and at global
 route from -103.9 to -56.9 ps of setup and from -39.9 to -15.9 ps of
-hold. No top with it has been routed yet.
+hold, and the global route step's repairs then left -36.4 ps of setup, in
+the row finisher's centering adders, and +7.2 ps of hold. No top with it
+has been routed yet.
 
 ## Targets and results
 
@@ -79,6 +81,7 @@ sign-off run.
 | | | top repaired and routed again, sign-off: -49.1 ps at SS on 38 endpoints, `me_ready` into the register file's `rows_out` counters (open); +115.4 ps at TT, +202.2 ps at FF | `isiro_attn_final_12` |
 | | | flat, both levels: -18.8 ps at SS, row finisher (open) | `make flat-timing` on `isiro_attn_final_12` |
 | | | run 13 (`make signoff`, RTL of commit 037445b): placed -55.1 ps, after its tree -44.9 ps; routed and swapped to SLVT, sign-off -59.7 ps at SS on 96 endpoints, +123.9 ps at TT, +215.3 ps at FF (open) | `isiro_attn_place_13`, `isiro_attn_cts_13`, `isiro_attn_final_13` |
+| | | run 16, the wire model fitted to the routed tile: after its tree -21.5 ps, at global route -56.9 ps before the step's repairs and -36.4 ps after them (open, not routed) | `isiro_attn_cts_rc16`, `isiro_attn_grt_rc16` |
 | hold at FF, 8 ps | met | tile routed: +3.8 ps | `attn_tile_route_3` |
 | | | top after its tree, repair and hold chains: +0.2 ps | `isiro_attn_cts_11` |
 | | | top routed, sign-off after the SLVT swap: -14.7 ps at FF, -21.6 ps at SS | `isiro_attn_final_11` |
