@@ -19,7 +19,8 @@ The tile `attn_tile` is **signed off**: `signoff run` gives SIGNOFF PASS on
 run `attn_tile_route_3` (commit c3bdb81), and again, with the same figures, on
 its rebuild `attn_tile_route_4` (commit 49bc678), on `attn_tile_route_5`,
 built by `make signoff` from a clean checkout (commit 02092d2), and on
-`attn_tile_route_6`, built the same way from commit 4be1cb8. The top
+`attn_tile_route_6`, built the same way from commit 4be1cb8, and on
+`attn_tile_route_7`, from a clean checkout of commit d0dd23b (run 16). The top
 `isiro_attn` is **not signed off**. Its best full `signoff` run is
 `isiro_attn_final_12`, on run 11 repaired with 3,118 added cells and routed
 again from scratch by `make top-eco-route` (variant `ecor`, commit
@@ -43,7 +44,7 @@ rebuilt both levels from a clean checkout of commit 4be1cb8 as far as the
 top's tree step, with the same figures as run 13, and tried the new
 global route step of commit 5c83302 on the top. Run 16
 (`runs/make_signoff_4.rst`) rebuilt both levels again with the top's
-first stages on the placed tile's views (the tile SIGNOFF PASS again,
+first stages on the placed tile's views (the tile gave SIGNOFF PASS again,
 `attn_tile_route_7`) and took the top to global route. It traced the gap
 between the flow's clock estimates and the routed tree to the platform's
 per-layer capacitance, which puts M5 at 0.172 fF/um where the routed tile
