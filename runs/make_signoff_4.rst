@@ -209,3 +209,20 @@ launching and capturing branches stand 2.3 ps apart on this estimate, so
 what is left is the adders' own delay. The output ports ``sp_ready`` and
 ``me_valid``, at -114.6 and -86.7 ps in run 15's trial, now meet with 35.0
 and 60.6 ps to spare.
+
+The step with its final order (commit baeeada: clock pin buffers inside
+the repair's incremental route) ran once more from the same tree
+(``rc16b``, 6 threads, with the clock slew limit lowered to 60 ps so as
+to make buffers). It ended with the figures of ``rc16`` to the digit
+(-36.4 ps, -2,554.6 ps, +7.2 ps), but no register clock pin read over
+60 ps on the fitted model, so the buffers' path inside the incremental
+route has run on the top only with nothing to insert. It has not been
+tried with a buffer since the change.
+
+What was not run
+----------------
+
+The top's detailed routing, fill, SLVT swap, GDS and ``signoff run`` were
+not run on either wire model, nor were flat timing and the scan
+simulation, which need them. No top with this session's changes has been
+routed or signed off.
