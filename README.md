@@ -302,7 +302,10 @@ Open:
   register clock pins over 80 ps at SS and repairs slew and hold on
   global-route parasitics (`flow/isiro_attn/global_place.tcl`,
   `flow/isiro_attn/grt_balance.tcl`). None of these has been through
-  sign-off.
+  sign-off. The clock pin buffers are now made inside the repair's
+  incremental route, since `repair_design` stopped on EST-0104 behind a
+  reroute of their own in run 16, and they have not run with a pin to
+  buffer since that change.
 - Run 14, the routed repair of run 13's database with those fixes
   (`runs/make_signoff_2.rst`): its first try met 156 gcell edges of
   global-route overflow at the column's north edge, where 1,597 hold
