@@ -25,7 +25,7 @@ REPORT = run RUN_SCRIPT=flow/report.tcl RUN_LOG_NAME_STEM=3_report REPORT_STAGE=
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-abstract tile-picture \
         top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-eco-edit top-eco-route top-eco-patch top-picture \
-        top-gds top-eco-run top-eco-edit-run top-eco-route-run top-eco-patch-run check-floorplan ci-flow clean-tile clean-top
+        top-gds top-eco-run top-eco-edit-run top-eco-route-run top-eco-patch-run top-tile-master check-floorplan ci-flow clean-tile clean-top
 
 # A stage runs again only when the content of its inputs, its command or a
 # stage that it follows has changed (scripts/stage.py, stamps in
@@ -262,6 +262,12 @@ top-eco-patch-run:
 	$(ECOP) run RUN_SCRIPT=flow/isiro_attn/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(TOP_RESULTS)/6_final.sdc $(ECOP_RESULTS)/6_final.sdc
 	$(ECOP) do-6_report
+
+# the routed tile's master on a finished top whose tree step only added the
+# routed tile's obstructions to the placed tile's master, which sign-off's
+# comparison with the routed tile's LEF fails
+top-tile-master:
+	$(TOP) FLOW_VARIANT=$(TOP_VARIANT) run RUN_SCRIPT=flow/isiro_attn/tile_master.tcl RUN_LOG_NAME_STEM=6_0_tile_master
 
 top-picture:
 	PICTURE_ODB=$(if $(filter 6_final,$(PICTURE_STAGE)),$(TOP_FINAL),$(TOP_RESULTS))/$(PICTURE_STAGE).odb PICTURE_DEF=build/isiro_attn_picture.def \
