@@ -53,8 +53,14 @@ the routed tile (`flow/isiro_attn/layer_rc.tcl`). From the same placement
 that took the top after its tree from -44.9 to -21.5 ps, and at global
 route from -103.9 to -56.9 ps of setup and from -39.9 to -15.9 ps of
 hold, and the global route step's repairs then left -36.4 ps of setup, in
-the row finisher's centering adders, and +7.2 ps of hold. No top with it
-has been routed yet.
+the row finisher's centering adders, and +7.2 ps of hold. Run 17
+(`runs/make_signoff_5.rst`) routed that database without violations and
+swapped it to SLVT (variant `rc16e`, stages run by hand with the
+committed scripts, not by `make signoff`). Its sign-off
+(`isiro_attn_final_17`) meets slew, the VSS drop limit and the tile LEF
+comparison, none of which run 13 met, and reads -49.1 ps of setup at SS
+on 55 endpoints and -19.3 ps of hold on 5 scan links. Its DRC had not
+ended when the working session closed.
 
 ## Targets and results
 
@@ -83,26 +89,28 @@ sign-off run.
 | | | flat, both levels: -18.8 ps at SS, row finisher (open) | `make flat-timing` on `isiro_attn_final_12` |
 | | | run 13 (`make signoff`, RTL of commit 037445b): placed -55.1 ps, after its tree -44.9 ps; routed and swapped to SLVT, sign-off -59.7 ps at SS on 96 endpoints, +123.9 ps at TT, +215.3 ps at FF (open) | `isiro_attn_place_13`, `isiro_attn_cts_13`, `isiro_attn_final_13` |
 | | | run 16, the wire model fitted to the routed tile: after its tree -21.5 ps, at global route -56.9 ps before the step's repairs and -36.4 ps after them (open, not routed) | `isiro_attn_cts_rc16`, `isiro_attn_grt_rc16` |
+| | | run 17, that database routed and swapped to SLVT, sign-off: -49.1 ps at SS on 55 endpoints, `sp_valid` into `u_stream_in/span[13]` (open); +117.7 ps at TT, +209.0 ps at FF | `isiro_attn_final_17` |
 | hold at FF, 8 ps | met | tile routed: +3.8 ps | `attn_tile_route_3` |
 | | | top after its tree, repair and hold chains: +0.2 ps | `isiro_attn_cts_11` |
 | | | top routed, sign-off after the SLVT swap: -14.7 ps at FF, -21.6 ps at SS | `isiro_attn_final_11` |
 | | | top repaired and routed again, sign-off: +4.3 ps at FF, +8.7 ps at TT, +15.1 ps at SS | `isiro_attn_final_12` |
 | | | flat, both levels: +3.1 ps at FF | `make flat-timing` on `isiro_attn_final_12` |
 | | | run 13, routed and swapped to SLVT, before the routed repair: -80.3 ps at SS, -50.6 ps at FF, scan links in `u_stream_in` (open) | `isiro_attn_final_13` |
+| | | run 17: -19.3 ps at SS, -17.2 ps at TT, -14.9 ps at FF on 5, 4 and 13 scan links in `u_stream_in` (open) | `isiro_attn_final_17` |
 | shift mode, 100 MHz | met | tile routed: setup +5.56 ns, hold +3.8 ps; top repaired and routed again: setup +33.0 ps at SS (flat: +33.0 ps), hold as in functional mode; all 24 chains shift on the routed databases | `attn_tile_route_3`, `isiro_attn_final_12`, `make scan-sim` |
 | throughput, every tile busy | 16 query-key pairs per 8 cycles | 16.00 (`busy_pairs_per_8_cycles`), 19,600 cycles | top bench, `+test=workload` |
 | tile size | about 28,000 cells | 34,174 cells after synthesis (`BIAS_DEPTH` = 16), 41,098 placed | `attn_tile_route_3`, `attn_tile_route_5` |
 | top size | about 17,000 cells | 137,609 cells after synthesis (open) | `isiro_attn_final_12` |
-| SLVT share | at most 25% per level | tile 0.1%, top 2.7% placed and 6.7% after the repairs | `scripts/check_floorplan.py` on `attn_tile_route_3`, run 9's placement and `isiro_attn_final_12` |
+| SLVT share | at most 25% per level | tile 0.1%, top 2.7% placed and 6.7% after the repairs; run 17 after its swap 5.9% (8,920 of 150,573 cells) | `scripts/check_floorplan.py` on `attn_tile_route_3`, run 9's placement, `isiro_attn_final_12` and `isiro_attn_final_17` |
 | mutants caught | 26 of 30, 14 of 20 in control | tile 28 of 30 and 17 of 20; top 25 of 30 (open) and 14 of 20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | tile 98.8% and 98.8%, top 100% and 100% | `signoff --only coverage` |
 | starting utilization | 58% | tile 57.9%, column 57.6% | `attn_tile_synth_2`, `isiro_attn_synth_3` |
-| utilization after placement | | tile 66.4%, column 60.1% placed and 66.0% routed | `attn_tile_route_3`, `isiro_attn_place_9`, `isiro_attn_final_12` |
+| utilization after placement | | tile 66.4%, column 60.1% placed and 66.0% routed; run 17 column 64.7% routed | `attn_tile_route_3`, `isiro_attn_place_9`, `isiro_attn_final_12`, `isiro_attn_final_17` |
 | routing | clean | tile: 0 router and 0 DRC violations; top: 0 router violations, DRC clean, LVS clean | `attn_tile_route_3`, `isiro_attn_final_12` |
 | outline | strip of about 8:1 | 1,203.174 x 150.12 um, 8.01:1; die 180,620 um2, core 179,906 um2 | `isiro_attn_final_12` |
 | channels between tiles | at most 10 um | 1.728 um | floorplan |
 | routing layers | tile M1-M6, top M1-M7 | set in the flow, held by the floorplan check | floorplan |
-| static IR drop | 3% in all (tile 1.0%, top 2.0%) | tile 0.188% from its pins; top 1.32% on VDD and 1.87% on VSS from 56 bumps a supply in four rows | `attn_tile_route_3`, `isiro_attn_final_12` |
+| static IR drop | 3% in all (tile 1.0%, top 2.0%) | tile 0.188% from its pins; top 1.32% on VDD and 1.87% on VSS from 56 bumps a supply in four rows; run 17, with the band's top row kept free: 1.26% on VDD and 1.48% on VSS (run 13: 2.50% on VSS) | `attn_tile_route_3`, `isiro_attn_final_12`, `isiro_attn_final_17` |
 | power | | tile 10.51 mW at TT on its workload; top 192.39 mW at TT on its workload (16 tiles at 10.51 mW each and 24.23 mW of the top's own cells) | `attn_tile_route_3`, `isiro_attn_final_12` |
 | port skew | registers at ports within 50 ps of the mean clock arrival | top: 2 of 514 port registers over, 61.8 ps at SS (open) | `isiro_attn_final_12` |
 
