@@ -133,3 +133,61 @@ left on the worst paths are kept in LVT for hold:
 ``make top-tile-master TOP_VARIANT=rc16e`` then moved the tiles to the
 routed tile's master, and ``signoff run`` on ``rc16e`` started at 06:44
 with 8 jobs (``isiro_attn_final_17``).
+
+.. code-block:: text
+
+   PASS  macros       7 of 7 items passed, 1333 s
+   PASS  gatesim      22 of 22 items passed, 1351 s
+   FAIL  electrical   13 of 14 items passed, 1831 s
+           fail pending/slew/*: nothing fails under the pending row isiro_attn:electrical:slew/*: remove the row
+   OPEN  slack        29 of 36 items passed, 1862 s
+           fail setup/func/SS: -0.049109 ns (at least 0), sp_valid to u_stream_in/span[13]$_DFF_P_/D; 55 of 50060 endpoints miss, by 1.26 ns in all
+           fail hold/func/SS: -0.019251 ns (at least 0), u_stream_in/g_chain[0].g_entry[1].g_half[0].half_data[147]$_DFF_P_/QN to u_stream_in/g_chain[1].g_entry[1].g_half[0].half_data[115]$_DFF_P_/SI; 5 of 50015 endpoints miss, by 0.03515 ns in all
+           fail hold/func/TT: -0.017199 ns (at least 0), (same path); 4 of 50015 endpoints miss
+           fail hold/func/FF: -0.014936 ns (at least 0), (same path); 13 of 50015 endpoints miss
+   PASS  lvs          7 of 7 items passed, 2506 s
+   FAIL  ir           2 of 3 items passed, 3158 s
+           fail pending/drop/*: nothing fails under the pending row isiro_attn:ir:drop/*: remove the row
+
+   PASS  exceptions   3 of 3 items passed, 4664 s
+   FAIL  clocks       16 of 17 items passed, 4664 s
+           fail pending/slew/*: nothing fails under the pending row isiro_attn:clocks:slew/*: remove the row
+   PASS  constrained  19 of 19 items passed, 4665 s
+   PASS  sdc          21 of 21 items passed, 4666 s
+
+Lock, design, size (open, as before), placement, structure, bench,
+coverage, crossings, equivalence, grid, power, parasitics, corners and rtl
+passed as well. The drop solver's own lines read 1.26% on VDD and 1.48% on
+VSS (``ir/VDD.log``, ``ir/VSS.log``). Shift mode meets setup, and its hold
+misses are the functional mode's.
+
+==========================  ==============  ==============  ==============
+sign-off                    run 13 (final)  run 17, rc16b   run 17, rc16e
+==========================  ==============  ==============  ==============
+setup at SS                 -59.7 ps        -99.9 ps        -49.1 ps
+endpoints short, total      96, 1.66 ns     198, 4.28 ns    55, 1.26 ns
+setup at TT / FF            +123.9 / +215.3                 +117.7 / +209.0
+hold at SS / TT / FF        -80.3 / -62.0   -19.3 / -17.2   -19.3 / -17.2
+                            / -50.6         / -14.9         / -14.9
+pins over the slew limit    20              0               0
+VSS drop                    2.50%           within 2%       1.48%
+clock slew at TT            84.0 ps (1 pin)                 within 60 ps
+tile LEF comparison         passed          failed          passed
+==========================  ==============  ==============  ==============
+
+Run 13's column is ``isiro_attn_final_13``. The pending rows for slew,
+clock slew and the VSS drop were removed, as the checks ask. The mutants
+check ran again inside this run, with the same 25 of 30.
+
+Of the 55 endpoints short at SS, 26 lie in ``u_stream_in`` (its
+``keys``, ``span``, ``gap_last`` and ``queries`` registers, fed by
+``sp_valid`` and ``sp_data``), 26 in the row finisher (the centering
+adders at -31.9 ps at most, against -59.7 ps in run 13) and 3 in the
+scheduler's ``unit_ptr``.
+
+.. image:: isiro_attn_final_17.png
+
+The routed and swapped top (``make top-picture PICTURE_STAGE=6_final
+TOP_VARIANT=rc16e PICTURE_NAME=final_17``), coloured by unit. The stream
+input (dark olive) and the key and value stage (grey) lie along the
+column's north edge, the row finisher (cyan) fills the rest.

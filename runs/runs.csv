@@ -67,3 +67,5 @@ isiro_attn_cts_16,isiro_attn,clock tree with hold chains (platform wire model),-
 isiro_attn_grt_16,isiro_attn,global route step on the platform wire model (stopped on EST-0104 in repair_design after the clock pin buffer's reroute),-103.9,-26298.3,-39.9,0,,
 isiro_attn_cts_rc16,isiro_attn,clock tree with hold chains from run 16's placement (fitted wire model),-21.5,,0.1,,,
 isiro_attn_grt_rc16,isiro_attn,global route step on the fitted wire model (before repair: -56.9 ps setup, -11.3 ns, hold -15.9 ps; after its repairs),-36.4,-2554.6,7.2,0,,
+isiro_attn_route_17,isiro_attn,detailed route of isiro_attn_grt_rc16 on the fitted wire model (run 17; sign-off before the SLVT swap stopped in DRC),-99.9,-4282.0,-19.3,0,0,
+isiro_attn_final_17,isiro_attn,SLVT swap of isiro_attn_route_17 and sign-off (run 17; DRC not ended),-49.1,-1260.0,-19.3,0,,

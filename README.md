@@ -57,9 +57,9 @@ the row finisher's centering adders, and +7.2 ps of hold. Run 17
 (`runs/make_signoff_5.rst`) routed that database without violations and
 swapped it to SLVT (variant `rc16e`, stages run by hand with the
 committed scripts, not by `make signoff`). Its sign-off
-(`isiro_attn_final_17`) meets slew, the VSS drop limit and the tile LEF
-comparison, none of which run 13 met, and reads -49.1 ps of setup at SS
-on 55 endpoints and -19.3 ps of hold on 5 scan links. Its DRC had not
+(`isiro_attn_final_17`) meets slew, clock slew and the VSS drop limit,
+which run 13 missed, and reads -49.1 ps of setup at SS on 55 endpoints
+and -19.3 ps of hold on 5 scan links. Its DRC had not
 ended when the working session closed.
 
 ## Targets and results
@@ -106,7 +106,7 @@ sign-off run.
 | coverage | 90% of lines and branches | tile 98.8% and 98.8%, top 100% and 100% | `signoff --only coverage` |
 | starting utilization | 58% | tile 57.9%, column 57.6% | `attn_tile_synth_2`, `isiro_attn_synth_3` |
 | utilization after placement | | tile 66.4%, column 60.1% placed and 66.0% routed; run 17 column 64.7% routed | `attn_tile_route_3`, `isiro_attn_place_9`, `isiro_attn_final_12`, `isiro_attn_final_17` |
-| routing | clean | tile: 0 router and 0 DRC violations; top: 0 router violations, DRC clean, LVS clean | `attn_tile_route_3`, `isiro_attn_final_12` |
+| routing | clean | tile: 0 router and 0 DRC violations; top: 0 router violations, DRC clean, LVS clean; run 17: 0 router violations in 30 iterations, LVS clean, DRC not ended | `attn_tile_route_3`, `isiro_attn_final_12`, `isiro_attn_final_17` |
 | outline | strip of about 8:1 | 1,203.174 x 150.12 um, 8.01:1; die 180,620 um2, core 179,906 um2 | `isiro_attn_final_12` |
 | channels between tiles | at most 10 um | 1.728 um | floorplan |
 | routing layers | tile M1-M6, top M1-M7 | set in the flow, held by the floorplan check | floorplan |
@@ -297,23 +297,19 @@ Open:
   after the mean clock arrival (SS and TT), against 50 ps. The skew step
   now keeps port registers within 45 ps at SS and moves those past it back
   by one chain buffer. Run 13, without the skew step, meets the limit.
-- Run 13 before the routed repair (`isiro_attn_final_13`): hold -80.3 ps
-  at SS and -50.6 ps at FF on scan links inside `u_stream_in`, clock slew
-  84.0 ps at TT on one register of the row finisher against 60 ps, and the
-  VSS drop at 2.50% against 2% (`signoff/pending`). The clock slew comes
-  from a register on a tree level that also drives eight leaf buffers
-  80 um away; the drop from the band's top row, whose VSS rail runs under
-  the tiles' edge where the grid's M5 straps stop short of it, so that it
-  has via stacks outside the column only at x = 0, 280 and 1,080 um. Since
-  run 16 the band's top row is blocked outside the column from global
-  placement on and filled after routing, and the global route step buffers
-  register clock pins over 80 ps at SS and repairs slew and hold on
-  global-route parasitics (`flow/isiro_attn/global_place.tcl`,
-  `flow/isiro_attn/grt_balance.tcl`). None of these has been through
-  sign-off. The clock pin buffers are now made inside the repair's
-  incremental route, since `repair_design` stopped on EST-0104 behind a
-  reroute of their own in run 16, and they have not run with a pin to
-  buffer since that change.
+- Run 17 (`isiro_attn_final_17`, `runs/make_signoff_5.rst`), the top
+  routed on the fitted wire model and swapped to SLVT: setup -49.1 ps at
+  SS on 55 endpoints, worst `sp_valid` into `u_stream_in/span[13]` through
+  two hold buffers of the global route step and a 47-load OR2x4, and hold
+  -19.3 ps at SS and -14.9 ps at FF on scan links inside `u_stream_in`.
+  The capturing clock gate of those links is clocked 82.8 ps later at SS
+  than the global route estimate said, the widest error of the fitted
+  model over 197 gates (median 29.5 ps late). Slew, the VSS drop (1.48%)
+  and the tile's LEF now pass. A hold patch of 126 buffers with
+  incremental routing (`ECO_HOLD_REPAIR=1`) was stopped in its detailed
+  routing to keep memory for sign-off. Run 13's clock slew miss (84.0 ps
+  at TT on one register) is gone: the clocks check passes every item of
+  run 17 but the pending row, which was removed.
 - Run 14, the routed repair of run 13's database with those fixes
   (`runs/make_signoff_2.rst`): its first try met 156 gcell edges of
   global-route overflow at the column's north edge, where 1,597 hold
@@ -335,8 +331,11 @@ Open:
   gate of the routed tree. The top's flow now reads capacitance and
   resistance fitted to the routed tile's extraction, with which the
   column's median arrival at global route (992.3 ps) lies near a routed
-  top's mean (1,007.5 ps) instead of 1,130.1 ps. Whether the gated
-  branches stay together once routed is not yet known. The global route
+  top's mean (1,007.5 ps) instead of 1,130.1 ps. Routed in run 17, the
+  two gated branches stand 1.6 ps apart (980.2 and 981.8 ps at SS), and
+  the centering adders miss by 31.9 ps at most (run 13: 59.7 ps), behind
+  the stream input's paths. Of the 55 endpoints short at SS, 26 are in
+  `u_stream_in`, 26 in the row finisher and 3 in the scheduler. The global route
   step's gate edits stay off (`runs/make_signoff_3.rst`).
 - A patch on the rerouted top for these three (`make top-eco-patch`,
   variant `ecop`) was cut off when its machine was shut down, and the
@@ -359,8 +358,12 @@ Open:
   every stage takes about twice as long as in run 13, so the top's
   detailed routing alone would take about 3 h 20 min, and the whole
   target longer than one working session. The build folder under
-  `/var/cache` has not survived from one working session to the next
-  since run 14, so it cannot resume either.
+  `/var/cache` survived from run 16 into run 17's session, and run 17
+  took the top on from run 16's global route step by hand, with the
+  committed scripts but outside `make signoff` (detailed routing at 12
+  threads, 2 h 18 min, 47.0 GB). `make signoff` itself would have run
+  every top stage again, since the wire model changed the top's inputs
+  after run 16's placement.
 - Run 13's placement is 28 ps worse than run 9's (-55.1 against -27.4 ps,
   all in the row finisher's FP32 adders), and after the SLVT swap its
   register paths read -59.7 ps in the flow's timing against run 11's
