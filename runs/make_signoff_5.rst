@@ -191,3 +191,45 @@ The routed and swapped top (``make top-picture PICTURE_STAGE=6_final
 TOP_VARIANT=rc16e PICTURE_NAME=final_17``), coloured by unit. The stream
 input (dark olive) and the key and value stage (grey) lie along the
 column's north edge, the row finisher (cyan) fills the rest.
+
+Project checks
+--------------
+
+The project's own checks ran on ``rc16e`` and the tile's run 16 sign-off:
+
+.. code-block:: text
+
+   flat: func  SS setup worst slack    -64.5 ps
+   flat: func  FF hold  worst slack    -14.9 ps
+   flat: shift SS setup worst slack    123.3 ps
+   flat: shift FF hold  worst slack    -14.9 ps
+   SCAN PASS
+   check_floorplan: PASS
+
+Flat timing (``make flat-timing SIGNOFF_OUT=...`` with the two sign-off
+folders) fails on the same paths as sign-off. Its setup reads 15.4 ps
+worse, since its reference register for the port delays, the mean of
+every register in both levels, is clocked at 1,034.5 ps where sign-off's
+is clocked at 1,019.1 ps. Its hold equals sign-off's at FF. The scan shift
+simulation (``make scan-sim TOP_VARIANT=rc16e``) traced and shifted all 16
+chains of the top and the tile's 8. The floorplan check passes on the
+routed database (column 64.7%, SLVT 5.9%, 8,920 of 150,573 cells).
+
+What was not run or did not end
+-------------------------------
+
+* DRC of ``rc16e`` had finished 239 of its 388 windows at 08:42, when the
+  working session had to close, so run 17 has no DRC verdict and no
+  ``report.json`` (routing, levels, goals, faults and record had not
+  reported either). Its power check passed, but its power figure is in
+  that report only.
+* The hold patch on ``rc16e`` (``ECO_HOLD_REPAIR=1 HOLD_SLACK_MARGIN=5
+  ECO_REROUTE_ALL=0``, variant ``rc16h``) inserted 126 hold buffers, and
+  hold read +5.0 ps in the flow's timing with setup unchanged at -49.4 ps.
+  Its legalisation moved 14,694 cells beside the new ones and removed the
+  wires of 19,790 nets, and its detailed routing reached 33 GB in its
+  first iteration while sign-off and flat timing ran. It was stopped to
+  keep the machine's memory, and has no routed database.
+* None of run 17 came from ``make signoff``. Its stages were run by hand
+  from run 16's global route database with the scripts of commits baeeada
+  and fdb2cab, and detailed routing ran at 12 threads, not the flow's 8.

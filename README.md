@@ -87,6 +87,7 @@ sign-off run.
 | | | top routed, sign-off after the SLVT swap: -72.9 ps at SS on 148 endpoints | `isiro_attn_final_11` |
 | | | top repaired and routed again, sign-off: -49.1 ps at SS on 38 endpoints, `me_ready` into the register file's `rows_out` counters (open); +115.4 ps at TT, +202.2 ps at FF | `isiro_attn_final_12` |
 | | | flat, both levels: -18.8 ps at SS, row finisher (open) | `make flat-timing` on `isiro_attn_final_12` |
+| | | run 17 flat, both levels: -64.5 ps at SS on sign-off's worst path, with its port delays from the mean of both levels' registers (open) | `make flat-timing` on `isiro_attn_final_17` |
 | | | run 13 (`make signoff`, RTL of commit 037445b): placed -55.1 ps, after its tree -44.9 ps; routed and swapped to SLVT, sign-off -59.7 ps at SS on 96 endpoints, +123.9 ps at TT, +215.3 ps at FF (open) | `isiro_attn_place_13`, `isiro_attn_cts_13`, `isiro_attn_final_13` |
 | | | run 16, the wire model fitted to the routed tile: after its tree -21.5 ps, at global route -56.9 ps before the step's repairs and -36.4 ps after them (open, not routed) | `isiro_attn_cts_rc16`, `isiro_attn_grt_rc16` |
 | | | run 17, that database routed and swapped to SLVT, sign-off: -49.1 ps at SS on 55 endpoints, `sp_valid` into `u_stream_in/span[13]` (open); +117.7 ps at TT, +209.0 ps at FF | `isiro_attn_final_17` |
@@ -95,9 +96,10 @@ sign-off run.
 | | | top routed, sign-off after the SLVT swap: -14.7 ps at FF, -21.6 ps at SS | `isiro_attn_final_11` |
 | | | top repaired and routed again, sign-off: +4.3 ps at FF, +8.7 ps at TT, +15.1 ps at SS | `isiro_attn_final_12` |
 | | | flat, both levels: +3.1 ps at FF | `make flat-timing` on `isiro_attn_final_12` |
+| | | run 17 flat: -14.9 ps at FF in both modes, as sign-off (open) | `make flat-timing` on `isiro_attn_final_17` |
 | | | run 13, routed and swapped to SLVT, before the routed repair: -80.3 ps at SS, -50.6 ps at FF, scan links in `u_stream_in` (open) | `isiro_attn_final_13` |
 | | | run 17: -19.3 ps at SS, -17.2 ps at TT, -14.9 ps at FF on 5, 4 and 13 scan links in `u_stream_in` (open) | `isiro_attn_final_17` |
-| shift mode, 100 MHz | met | tile routed: setup +5.56 ns, hold +3.8 ps; top repaired and routed again: setup +33.0 ps at SS (flat: +33.0 ps), hold as in functional mode; all 24 chains shift on the routed databases | `attn_tile_route_3`, `isiro_attn_final_12`, `make scan-sim` |
+| shift mode, 100 MHz | met | tile routed: setup +5.56 ns, hold +3.8 ps; top repaired and routed again: setup +33.0 ps at SS (flat: +33.0 ps), hold as in functional mode; all 24 chains shift on the routed databases, run 17's too; run 17 shift setup +123.3 ps flat | `attn_tile_route_3`, `isiro_attn_final_12`, `isiro_attn_final_17`, `make scan-sim` |
 | throughput, every tile busy | 16 query-key pairs per 8 cycles | 16.00 (`busy_pairs_per_8_cycles`), 19,600 cycles | top bench, `+test=workload` |
 | tile size | about 28,000 cells | 34,174 cells after synthesis (`BIAS_DEPTH` = 16), 41,098 placed | `attn_tile_route_3`, `attn_tile_route_5` |
 | top size | about 17,000 cells | 137,609 cells after synthesis (open) | `isiro_attn_final_12` |
