@@ -291,14 +291,16 @@ Open:
   later, which takes `me_ready` off these paths (+408 ps on the counters
   in run 13's placement), and leaves the row finisher's FP32 adders as the
   worst paths.
-- Slew on 5 pins at SS (383.4 ps): a third BUFx24 gain-buffer net in
-  `u_stream_in` with 44 loads, which the flow's estimate kept under the
-  limit, and `u_bcast_drive/query_valid[1]/D`.
+- Slew on 5 pins at SS (383.4 ps) in `isiro_attn_final_12`: a third
+  BUFx24 gain-buffer net in `u_stream_in` with 44 loads, which the flow's
+  estimate kept under the limit, and `u_bcast_drive/query_valid[1]/D`.
+  Run 17, repaired on global-route parasitics, meets slew on every pin.
 - Port skew: the useful skew of `isiro_attn_final_12` delayed
   `u_stream_in/span[2]` and `u_scheduler/unit_ptr[1]` to 61.8 and 50.3 ps
   after the mean clock arrival (SS and TT), against 50 ps. The skew step
   now keeps port registers within 45 ps at SS and moves those past it back
-  by one chain buffer. Run 13, without the skew step, meets the limit.
+  by one chain buffer. Runs 13 and 17, without the skew step, meet the
+  limit.
 - Run 17 (`isiro_attn_final_17`, `runs/make_signoff_5.rst`), the top
   routed on the fitted wire model and swapped to SLVT: setup -49.1 ps at
   SS on 55 endpoints, worst `sp_valid` into `u_stream_in/span[13]` through
