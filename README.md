@@ -56,7 +56,7 @@ hold, and the global route step's repairs then left -36.4 ps of setup, in
 the row finisher's centering adders, and +7.2 ps of hold. Run 17
 (`runs/make_signoff_5.rst`) routed that database without violations and
 swapped it to SLVT (variant `rc16e`, stages run by hand with the
-committed scripts, not by `make signoff`). Its sign-off
+scripts of commits baeeada and fdb2cab, not by `make signoff`). Its sign-off
 (`isiro_attn_final_17`) meets slew, clock slew and the VSS drop limit,
 which run 13 missed, and reads -49.1 ps of setup at SS on 55 endpoints
 and -19.3 ps of hold on 5 scan links. Its DRC had not
