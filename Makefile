@@ -24,8 +24,8 @@ TOP = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=flow/isiro_attn/config.mk WOR
 REPORT = run RUN_SCRIPT=flow/report.tcl RUN_LOG_NAME_STEM=3_report REPORT_STAGE=3_place
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-abstract tile-picture \
-        top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-eco-edit top-eco-route top-eco-patch top-picture \
-        top-gds top-eco-run top-eco-edit-run top-eco-route-run top-eco-patch-run top-tile-master check-floorplan ci-flow clean-tile clean-top
+        top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-eco-edit top-eco-route top-eco-patch top-eco-hold top-picture \
+        top-gds top-eco-run top-eco-edit-run top-eco-route-run top-eco-patch-run top-eco-hold-run top-tile-master check-floorplan ci-flow clean-tile clean-top
 
 # A stage runs again only when the content of its inputs, its command or a
 # stage that it follows has changed (scripts/stage.py, stamps in
@@ -166,7 +166,7 @@ top-finish:
 	  $(TOP) do-finish
 
 # the GDS of the variant that sign-off judges
-VARIANT_STAGES = base:top-finish eco:top-eco ecor:top-eco-route ecop:top-eco-patch
+VARIANT_STAGES = base:top-finish eco:top-eco ecor:top-eco-route ecop:top-eco-patch ecoh:top-eco-hold
 TOP_VARIANT_STAGE = $(patsubst $(TOP_VARIANT):%,%,$(filter $(TOP_VARIANT):%,$(VARIANT_STAGES)))
 
 top-gds:
@@ -262,6 +262,34 @@ top-eco-patch-run:
 	$(ECOP) run RUN_SCRIPT=flow/isiro_attn/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(TOP_RESULTS)/6_final.sdc $(ECOP_RESULTS)/6_final.sdc
 	$(ECOP) do-6_report
+
+# useful skew and hold patch on the SLVT-swapped top, routed incrementally
+# The registers short of setup get clock delay buffers where the paths that
+# they launch leave room, and the hold repair follows at a margin of 3 ps
+# (flow/isiro_attn/skew.tcl, flow/isiro_attn/eco_route.tcl), as the variant
+# ecoh, from top-eco's database. Only the nets of new and moved cells lose
+# their wires (ECO_NEIGHBOURS=0): run 17's first hold patch also rerouted the
+# nets of the 14,694 cells beside its 179 new ones, and its detailed routing
+# passed 33 GB in the first iteration. Detailed routing runs in the same
+# session: incremental global routing keeps its guides in memory only, and
+# a session of its own (eco_droute.tcl) stopped with FLW-0832.
+ECOH_RESULTS = build/isiro_attn/results/asap7/isiro_attn/ecoh
+ECOH = $(TOP) FLOW_VARIANT=ecoh ECO_VT_SWAP=0 ECO_SKEW=1 ECO_SKEW_OWN_LOOPS=1 ECO_SLEW_REPAIR=0 \
+  ECO_SETUP_ITERATIONS=0 ECO_HOLD_REPAIR=1 HOLD_SLACK_MARGIN=3 ECO_REROUTE_ALL=0 ECO_NEIGHBOURS=0 \
+  NUM_CORES=6
+
+top-eco-hold:
+	$(STAGE) top-eco-hold --after top-eco $(ECOR_INPUTS) --key '$(ECOH)' \
+	  --outputs $(ECOH_RESULTS)/6_final.odb -- $(MAKE) --no-print-directory top-eco-hold-run
+
+top-eco-hold-run:
+	mkdir -p $(ECOH_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(ECOH_RESULTS)/eco_start.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(ECOH_RESULTS)/eco_start.sdc
+	cp $(ECO_RESULTS)/6_final.spef $(ECOH_RESULTS)/eco_start.spef
+	$(ECOH) run RUN_SCRIPT=flow/isiro_attn/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(TOP_RESULTS)/6_final.sdc $(ECOH_RESULTS)/6_final.sdc
+	$(ECOH) do-6_report
 
 # the routed tile's master on a finished top whose tree step only added the
 # routed tile's obstructions to the placed tile's master, which sign-off's
@@ -400,8 +428,8 @@ scan-sim:
 
 TILE_SIGNOFF_JOBS ?= 6
 TOP_STAGES = top-cts top-route top-finish \
-  $(if $(filter eco ecor ecop,$(TOP_VARIANT)),top-eco) $(if $(filter ecor ecop,$(TOP_VARIANT)),top-eco-edit top-eco-route) \
-  $(if $(filter ecop,$(TOP_VARIANT)),top-eco-patch) top-gds
+  $(if $(filter eco ecor ecop ecoh,$(TOP_VARIANT)),top-eco) $(if $(filter ecor ecop,$(TOP_VARIANT)),top-eco-edit top-eco-route) \
+  $(if $(filter ecop,$(TOP_VARIANT)),top-eco-patch) $(if $(filter ecoh,$(TOP_VARIANT)),top-eco-hold) top-gds
 
 signoff:
 	$(MAKE) tile-synth tile-floorplan tile-place tile-views-early

@@ -219,15 +219,22 @@ What was not run or did not end
 -------------------------------
 
 * DRC of ``rc16e`` had finished 239 of its 388 windows at 08:42, when the
-  working session had to close, so run 17 has no DRC verdict and no
+  working session had to close, so the full run has no DRC verdict and no
   ``report.json`` (routing, levels, goals, faults and record had not
   reported either). Its power check passed, but its power figure is in
-  that report only.
+  that report only. DRC was run again alone in the next working session
+  (``signoff run ... -D variant=rc16e --only drc -j 8``, which makes no
+  sign-off) on the same GDS and database: PASS, 3 of 3 items in 7,504 s.
+  The deck ran 258 rules on 388 of the die's 1,936 windows and found 0
+  violations; 252,592 markers lie in 18 rules that stock blocks break too,
+  which the check does not judge. No wire, via, pin or cell differs
+  between the GDS and the database.
 * The hold patch on ``rc16e`` (``ECO_HOLD_REPAIR=1 HOLD_SLACK_MARGIN=5
   ECO_REROUTE_ALL=0``, variant ``rc16h``) inserted 126 hold buffers, and
   hold read +5.0 ps in the flow's timing with setup unchanged at -49.4 ps.
-  Its legalisation moved 14,694 cells beside the new ones and removed the
-  wires of 19,790 nets, and its detailed routing reached 33 GB in its
+  Legalisation moved only the new cells, but the step also removed the
+  wires of the 14,694 cells within a 2 um bin of them (19,790 nets) for
+  rerouting, and its detailed routing reached 33 GB in its
   first iteration while sign-off and flat timing ran. It was stopped to
   keep the machine's memory, and has no routed database.
 * None of run 17 came from ``make signoff``. Its stages were run by hand

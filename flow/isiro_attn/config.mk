@@ -102,6 +102,9 @@ export ECO_SLEW_REPAIR ?= 0
 export ECO_ROUTE_RETRIES = 20
 # every signal net routed again after the edits, from a fresh global route
 export ECO_REROUTE_ALL ?= 0
+# with incremental routing, the nets of cells within a bin of a changed cell
+# are routed again too (1), or only those of the changed cells (0)
+export ECO_NEIGHBOURS ?= 1
 # nets split for slew: within this many ps of the limit, groups of this size
 export ECO_SPLIT_MARGIN ?= 0
 export ECO_SPLIT_GROUP ?= 8

@@ -197,7 +197,15 @@ if {$::env(ECO_REROUTE_ALL)} {
   # whose old wires blocked the new access. Cells within a bin of a changed
   # cell have their wires routed again too, which alone did not prevent it in
   # a test on the routed tile.
+  # ECO_NEIGHBOURS set to 0 leaves them out: on run 17's top, 179 new cells
+  # had 14,694 cells within a bin, whose 19,790 nets took the router past
+  # 33 GB in its first iteration. The router's retries after DRT-1231
+  # (eco_detail_route.tcl) then reroute only the nets that it names.
   set bin [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+  set candidates {}
+  if {$::env(ECO_NEIGHBOURS)} {
+    set candidates [$block getInsts]
+  }
   set changed [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -212,7 +220,7 @@ if {$::env(ECO_REROUTE_ALL)} {
     }
   }
   set neighbours 0
-  foreach inst [$block getInsts] {
+  foreach inst $candidates {
     if {![string match CORE* [[$inst getMaster] getType]]} {
       continue
     }
