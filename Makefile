@@ -34,7 +34,7 @@ REPORT = run RUN_SCRIPT=flow/report.tcl RUN_LOG_NAME_STEM=3_report REPORT_STAGE=
 STAGE = $(PYTHON) scripts/stage.py
 PICTURE_SCRIPTS = flow/picture.py flow/picture.tcl
 ECO_SCRIPTS = flow/isiro_attn/eco.tcl flow/isiro_attn/eco_route.tcl flow/isiro_attn/skew.tcl \
-              flow/isiro_attn/vt_swap.tcl flow/isiro_attn/eco_detail_route.tcl $(ECOR_SCRIPTS)
+              flow/isiro_attn/vt_swap.tcl flow/isiro_attn/eco_detail_route.tcl flow/isiro_attn/route_check.tcl $(ECOR_SCRIPTS)
 # scripts of the routed repair (ecor) alone
 ECOR_SCRIPTS = flow/isiro_attn/eco_prepare.tcl flow/isiro_attn/eco_fill.tcl flow/isiro_attn/eco_fastroute.tcl \
                flow/isiro_attn/eco_droute.tcl
@@ -273,6 +273,13 @@ top-eco-patch-run:
 # passed 33 GB in the first iteration. Detailed routing runs in the same
 # session: incremental global routing keeps its guides in memory only, and
 # a session of its own (eco_droute.tcl) stopped with FLW-0832.
+# Run 18 took run 17's database through it (variant rc17h): the router
+# ended without violations after 2 h 2 min, but 199 signal nets, among them
+# all 119 nets of the new cells, had no wires, and sign-off found them
+# without parasitics. Detailed routing now ends with a check that every
+# signal net with two or more pins has wires (flow/isiro_attn/route_check.tcl),
+# which stops the stage on such a database. The target is not part of
+# make signoff's chain until it routes its nets.
 ECOH_RESULTS = build/isiro_attn/results/asap7/isiro_attn/ecoh
 ECOH = $(TOP) FLOW_VARIANT=ecoh ECO_VT_SWAP=0 ECO_SKEW=1 ECO_SKEW_OWN_LOOPS=1 ECO_SLEW_REPAIR=0 \
   ECO_SETUP_ITERATIONS=0 ECO_HOLD_REPAIR=1 HOLD_SLACK_MARGIN=3 ECO_REROUTE_ALL=0 ECO_NEIGHBOURS=0 \

@@ -39,6 +39,7 @@ while {1} {
   incr retries
   utl::info FLW 794 "eco: wires of [$net getName] removed for the access of $pin_name, retry $retries"
 }
+source $::env(FLOW_DIR)/isiro_attn/route_check.tcl
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
