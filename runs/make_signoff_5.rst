@@ -224,7 +224,8 @@ What was not run or did not end
   reported either). Its power check passed, but its power figure is in
   that report only. DRC was run again alone in the next working session
   (``signoff run ... -D variant=rc16e --only drc -j 8``, which makes no
-  sign-off) on the same GDS and database: PASS, 3 of 3 items in 7,504 s.
+  sign-off) on the same GDS and database: PASS, 3 of 3 items in 7,504 s
+  (``runs/make_signoff_6.rst``).
   The deck ran 258 rules on 388 of the die's 1,936 windows and found 0
   violations; 252,592 markers lie in 18 rules that stock blocks break too,
   which the check does not judge. No wire, via, pin or cell differs

@@ -59,8 +59,18 @@ swapped it to SLVT (variant `rc16e`, stages run by hand with the
 scripts of commits baeeada and fdb2cab, not by `make signoff`). Its sign-off
 (`isiro_attn_final_17`) meets slew, clock slew and the VSS drop limit,
 which run 13 missed, and reads -49.1 ps of setup at SS on 55 endpoints
-and -19.3 ps of hold on 5 scan links. Its DRC had not
-ended when the working session closed.
+and -19.3 ps of hold on 5 scan links. Its DRC, which had not ended
+in that session, was run alone in the next (`--only drc`, commit
+4e5e935): 0 violations on the 388 windows that the deck samples, and
+no wire or cell differs between GDS and database. Run 18
+(`runs/make_signoff_6.rst`) patched that database with useful skew and
+hold buffers and routed only the changed nets (`make top-eco-hold`,
+variant `rc17h`). The flow's timing read -7.7 ps of setup in the core
+clock's group and +3.0 ps of hold, and the router ended without
+violations, but none of the 119 new cells' nets had wires (199 nets in
+all), so its sign-off was stopped at its parasitics check and the patch
+has no sign-off figures. Repair stages now end with a check that every
+signal net has wires (`flow/isiro_attn/route_check.tcl`, commit 97484b9).
 
 ## Targets and results
 
@@ -108,7 +118,7 @@ sign-off run.
 | coverage | 90% of lines and branches | tile 98.8% and 98.8%, top 100% and 100% | `signoff --only coverage` |
 | starting utilization | 58% | tile 57.9%, column 57.6% | `attn_tile_synth_2`, `isiro_attn_synth_3` |
 | utilization after placement | | tile 66.4%, column 60.1% placed and 66.0% routed; run 17 column 64.7% routed | `attn_tile_route_3`, `isiro_attn_place_9`, `isiro_attn_final_12`, `isiro_attn_final_17` |
-| routing | clean | tile: 0 router and 0 DRC violations; top: 0 router violations, DRC clean, LVS clean; run 17: 0 router violations in 30 iterations, LVS clean, DRC not ended | `attn_tile_route_3`, `isiro_attn_final_12`, `isiro_attn_final_17` |
+| routing | clean | tile: 0 router and 0 DRC violations; top: 0 router violations, DRC clean, LVS clean; run 17: 0 router violations in 30 iterations, LVS clean, DRC clean (0 violations on 388 windows, `--only drc` in run 18's session) | `attn_tile_route_3`, `isiro_attn_final_12`, `isiro_attn_final_17` |
 | outline | strip of about 8:1 | 1,203.174 x 150.12 um, 8.01:1; die 180,620 um2, core 179,906 um2 | `isiro_attn_final_12` |
 | channels between tiles | at most 10 um | 1.728 um | floorplan |
 | routing layers | tile M1-M6, top M1-M7 | set in the flow, held by the floorplan check | floorplan |
@@ -309,11 +319,25 @@ Open:
   The capturing clock gate of those links is clocked 82.8 ps later at SS
   than the global route estimate said, the widest error of the fitted
   model over 197 gates (median 29.5 ps late). Slew, the VSS drop (1.48%)
-  and the tile's LEF now pass. A hold patch of 126 buffers with
+  and the tile's LEF now pass, and its DRC, run alone in run 18's
+  session, is clean. A hold patch of 126 buffers with
   incremental routing (`ECO_HOLD_REPAIR=1`) was stopped in its detailed
   routing to keep memory for sign-off. Run 13's clock slew miss (84.0 ps
   at TT on one register) is gone: the clocks check passes every item of
   run 17 but the pending row, which was removed.
+- Run 18 (`runs/make_signoff_6.rst`): useful skew on 73 registers and
+  73 hold buffers on run 17's database, with only the changed nets routed
+  again (`ECO_NEIGHBOURS=0`), would take setup at SS to -7.7 ps and hold
+  to +3.0 ps in the flow's timing. Its detailed routing ended without
+  violations after 2 h 2 min, but the 119 new cells' nets and 80 others
+  had no wires: the router routes only nets with guides, and the
+  incremental global route gave none to them, for a reason not yet
+  traced. Sign-off found the 199 nets without parasitics and was stopped.
+  The route check (`flow/isiro_attn/route_check.tcl`) now stops a repair
+  stage on such a database; it fails on `rc17h` and passes on `rc16e`.
+  Left to try: the full global route of the routed repair
+  (`ECO_REROUTE_ALL=1`, over two hours of detailed routing near 47 GB), or
+  guides written for the new nets before the router runs.
 - Run 14, the routed repair of run 13's database with those fixes
   (`runs/make_signoff_2.rst`): its first try met 156 gcell edges of
   global-route overflow at the column's north edge, where 1,597 hold
@@ -351,7 +375,8 @@ Open:
 - The top's mutants: 25 of 30 caught against 26; the five survivors change
   no port, and the check's proof that would set them aside still reports the
   design too large with `signoff` 1.6d, tried again in `isiro_attn_final_12`,
-  on the RTL of commit 037445b and on commit eadc950 (`signoff/pending`).
+  on the RTL of commit 037445b, on commit eadc950, on 9243c27 and, in run
+  18, on 4e5e935 (`signoff/pending`).
 - `make signoff` from a clean checkout has not run to its end. Run 13
   reached the top's `signoff run` 4 h 32 min after its start with the SLVT
   swap as its last stage, which is again the default (`TOP_VARIANT=eco`).
