@@ -278,12 +278,14 @@ top-eco-patch-run:
 # all 119 nets of the new cells, had no wires, and sign-off found them
 # without parasitics. Detailed routing now ends with a check that every
 # signal net with two or more pins has wires (flow/isiro_attn/route_check.tcl),
-# which stops the stage on such a database. The target is not part of
-# make signoff's chain until it routes its nets.
+# which stops the stage on such a database. Incremental global routing in a
+# session loaded from a routed database routed nothing there, so the target
+# routes the whole block globally (ECO_GLOBAL_ROUTE=full). It is not part of
+# make signoff's chain until a run of it passes sign-off.
 ECOH_RESULTS = build/isiro_attn/results/asap7/isiro_attn/ecoh
 ECOH = $(TOP) FLOW_VARIANT=ecoh ECO_VT_SWAP=0 ECO_SKEW=1 ECO_SKEW_OWN_LOOPS=1 ECO_SLEW_REPAIR=0 \
   ECO_SETUP_ITERATIONS=0 ECO_HOLD_REPAIR=1 HOLD_SLACK_MARGIN=3 ECO_REROUTE_ALL=0 ECO_NEIGHBOURS=0 \
-  NUM_CORES=6
+  ECO_GLOBAL_ROUTE=full NUM_CORES=6
 
 top-eco-hold:
 	$(STAGE) top-eco-hold --after top-eco $(ECOR_INPUTS) --key '$(ECOH)' \

@@ -105,6 +105,8 @@ export ECO_REROUTE_ALL ?= 0
 # with incremental routing, the nets of cells within a bin of a changed cell
 # are routed again too (1), or only those of the changed cells (0)
 export ECO_NEIGHBOURS ?= 1
+# global routing of the touched nets: incremental, or the whole block (full)
+export ECO_GLOBAL_ROUTE ?= incremental
 # nets split for slew: within this many ps of the limit, groups of this size
 export ECO_SPLIT_MARGIN ?= 0
 export ECO_SPLIT_GROUP ?= 8

@@ -239,7 +239,16 @@ if {$::env(ECO_REROUTE_ALL)} {
   # A pin taken off and put back marks the net for incremental global routing,
   # which gives it new guides. The edits come before incremental routing is
   # opened, since edits made while it was open stopped it with GRT-0703.
-  global_route -start_incremental
+  # In a session loaded from a routed database, incremental global routing
+  # routes nothing (run 18: no guides and no message, and 199 nets left
+  # without wires). With ECO_GLOBAL_ROUTE=full the touched nets lose their
+  # wires and global routing runs on the whole block, which gave guides to
+  # all 199 open nets of run 18's database in about a minute. Global
+  # routing that leaves no routes stops the stage (FLW-0864).
+  set full_route [expr {[info exists ::env(ECO_GLOBAL_ROUTE)] && $::env(ECO_GLOBAL_ROUTE) eq "full"}]
+  if {!$full_route} {
+    global_route -start_incremental
+  }
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -256,7 +265,15 @@ if {$::env(ECO_REROUTE_ALL)} {
     }
   }
   utl::info FLW 790 "eco: $added cells added, $neighbours cells beside changed ones, wires of [dict size $touched] nets removed"
-  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  if {$full_route} {
+    source_env_var_if_exists FASTROUTE_TCL
+    global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  } else {
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  }
+  if {![grt::have_routes]} {
+    utl::error FLW 864 "eco: global routing left no routes for the touched nets"
+  }
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
