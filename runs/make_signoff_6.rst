@@ -147,6 +147,35 @@ shift simulation (``make scan-sim TOP_VARIANT=rc17h``) gives SCAN PASS,
 since it simulates the netlist without wires. Its layout picture is
 ``runs/isiro_attn_final_18.png``.
 
+The incremental global route, traced
+------------------------------------
+
+Two scratch sessions on ``rc17h``'s routed database (``/tmp`` scripts run
+with the flow's ``run`` target, not committed) looked for the cause:
+
+* ``global_route -start_incremental``, each of the 199 open nets' first pin
+  taken off and put back, then ``global_route -end_incremental``:
+  ``grt::have_routes`` read 0 before and after, no global routing message
+  was printed, and none of the 199 nets had a guide.
+* A full ``global_route -allow_congestion`` in the same kind of session:
+  ``grt::have_routes`` read 1 and all 199 nets had guides, after about a
+  minute.
+
+So in a session loaded from a routed database, incremental global routing
+routes nothing here, and the detailed router then routes only the nets
+whose guides the database still held. Commit 793eed5 adds
+``ECO_GLOBAL_ROUTE=full`` (the whole block routed globally after the edits,
+and the stage stopped with FLW-0864 if no routes result), and
+``make top-eco-hold`` uses it.
+
+Run 19 (variant ``rc18h``) started from ``rc16e`` with that setting at
+14:00. Its edits matched run 18's (199 cells placed, 369 nets touched), and
+in its globally routed database (``6_0_eco_placed.odb``) all 154,710
+signal nets with two or more pins had guides, the 369 touched nets among
+them. Its detailed routing, which run 18 showed to take about two hours,
+was still running when the working session closed, so it has no routed
+database and no sign-off.
+
 What stands
 -----------
 
@@ -155,8 +184,7 @@ What stands
   FF on scan links in ``u_stream_in``, DRC clean on the windows judged.
 * The patch's flow timing (-7.7 ps of setup in the core clock's group, hold
   +3.0 ps) says what skew and 119 cells could give, but a patch needs its
-  new nets routed. Two ways are left untried: the full global route of the
-  routed repair (``ECO_REROUTE_ALL=1``, which ``ecor`` uses, and whose
-  detailed routing takes over two hours and near 47 GB), or guides written
-  for the new nets before a router session of their own.
+  new nets routed. Run 19 (``ECO_GLOBAL_ROUTE=full``) gives them guides;
+  whether the detailed router then routes them, and keeps the other nets'
+  wires, is untested.
 * None of this came from ``make signoff``.

@@ -70,7 +70,9 @@ clock's group and +3.0 ps of hold, and the router ended without
 violations, but none of the 119 new cells' nets had wires (199 nets in
 all), so its sign-off was stopped at its parasitics check and the patch
 has no sign-off figures. Repair stages now end with a check that every
-signal net has wires (`flow/isiro_attn/route_check.tcl`, commit 97484b9).
+signal net has wires (`flow/isiro_attn/route_check.tcl`, commit 97484b9),
+and the patch routes the whole block globally after its edits (commit
+793eed5), which run 19 had not finished routing when the session closed.
 
 ## Targets and results
 
@@ -335,9 +337,13 @@ Open:
   traced. Sign-off found the 199 nets without parasitics and was stopped.
   The route check (`flow/isiro_attn/route_check.tcl`) now stops a repair
   stage on such a database; it fails on `rc17h` and passes on `rc16e`.
-  Left to try: the full global route of the routed repair
-  (`ECO_REROUTE_ALL=1`, over two hours of detailed routing near 47 GB), or
-  guides written for the new nets before the router runs.
+  In a scratch session on that database, incremental global routing gave
+  the 199 nets no guides and a full global route gave all of them guides
+  in about a minute. `make top-eco-hold` now routes the whole block
+  globally after the edits (`ECO_GLOBAL_ROUTE=full`, commit 793eed5). Run
+  19 started it on run 17's database; its global route gave every touched
+  net guides, and its detailed routing was still running when the working
+  session closed, so whether the patch routes is untested.
 - Run 14, the routed repair of run 13's database with those fixes
   (`runs/make_signoff_2.rst`): its first try met 156 gcell edges of
   global-route overflow at the column's north edge, where 1,597 hold
