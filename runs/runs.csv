@@ -70,3 +70,4 @@ isiro_attn_grt_rc16,isiro_attn,global route step on the fitted wire model (befor
 isiro_attn_route_17,isiro_attn,detailed route of isiro_attn_grt_rc16 on the fitted wire model (run 17; sign-off before the SLVT swap stopped in DRC),-99.9,-4282.0,-19.3,0,0,
 isiro_attn_final_17,isiro_attn,SLVT swap of isiro_attn_route_17 and sign-off (run 17; DRC run alone in run 18's session: 0 violations on 388 windows),-49.1,-1260.0,-19.3,0,0,
 isiro_attn_patch_18,isiro_attn,useful skew (46 buffers) and hold repair (73 buffers) on isiro_attn_final_17 with incremental routing (run 18; flow timing after the edits; the router's 0 violations left 199 nets without wires and sign-off was stopped),-10.5,-87.7,3.0,,0,
+isiro_attn_patch_19,isiro_attn,run 18's edits on isiro_attn_final_17 with the whole block routed globally after them (ECO_GLOBAL_ROUTE=full; every touched net guided; detailed routing cut off when the working session closed),,,,,,
