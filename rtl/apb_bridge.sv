@@ -65,6 +65,9 @@ module apb_bridge (
   );
 
   // apb side
+  // A pending access is refused only a cycle after crst is seen (crst_ack high). An ack that
+  // the core raised before crst has arrived by then, so an access that the core performed
+  // is answered as performed.
   assign open_access = apb_psel && apb_penable && !apb_pready;
   assign core_down = crst_apb || crst_ack;
   assign accept = open_access && !req && !ack_apb && !core_down;
@@ -79,14 +82,14 @@ module apb_bridge (
       crst_ack <= crst_apb;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
-      if (req && crst_apb) begin
-        req <= 1'b0;
-        apb_pready <= 1'b1;
-        apb_pslverr <= 1'b1;
-      end else if (req && ack_apb) begin
+      if (req && ack_apb) begin
         req <= 1'b0;
         apb_pready <= 1'b1;
         apb_pslverr <= read_err;
+      end else if (req && crst_ack) begin
+        req <= 1'b0;
+        apb_pready <= 1'b1;
+        apb_pslverr <= 1'b1;
       end else if (open_access && !req && core_down) begin
         apb_pready <= 1'b1;
         apb_pslverr <= 1'b1;
@@ -121,7 +124,6 @@ module apb_bridge (
 
   always_ff @(posedge clk) begin
     if (!core_rst_n_sync) begin
-      ack <= 1'b0;
       crst <= 1'b1;
       req_low_seen <= 1'b0;
     end else begin
@@ -131,11 +133,16 @@ module apb_bridge (
       if (!req_core) begin
         req_low_seen <= 1'b1;
       end
-      if (acc_valid) begin
-        ack <= 1'b1;
-      end else if (!req_core) begin
-        ack <= 1'b0;
-      end
+    end
+  end
+
+  // ack is kept through a core reset, so that an access performed just before it is
+  // answered as performed
+  always_ff @(posedge clk) begin
+    if (acc_valid) begin
+      ack <= 1'b1;
+    end else if (!req_core) begin
+      ack <= 1'b0;
     end
   end
 

@@ -69,7 +69,6 @@ module bcast_drive (
       key_gfirst <= 1'b0;
       key_glast <= 1'b0;
       value_valid <= 1'b0;
-      bias_write <= 1'b0;
       west_drain_req <= 1'b0;
       east_drain_req <= 1'b0;
     end else begin
@@ -78,10 +77,14 @@ module bcast_drive (
       key_gfirst <= next_key_first && launch_gfirst;
       key_glast <= next_key_first && launch_glast;
       value_valid <= next_value_valid;
-      bias_write <= bias_we;
       west_drain_req <= drain_req_west;
       east_drain_req <= drain_req_east;
     end
+  end
+
+  // not cleared by the core reset, so that a performed bias write reaches every tile
+  always_ff @(posedge clk) begin
+    bias_write <= bias_we;
   end
 
   always_ff @(posedge clk) begin

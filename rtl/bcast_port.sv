@@ -63,18 +63,22 @@ module bcast_port (
     if (!rst_n) begin
       bc_out_key_valid <= 1'b0;
       bc_out_val_valid <= 1'b0;
-      bc_out_bias_we <= 1'b0;
       bc_out_drain_req <= 1'b0;
       qc_out_valid <= 1'b0;
       beat_take <= 1'b0;
     end else begin
       bc_out_key_valid <= bc_in_key_valid;
       bc_out_val_valid <= bc_in_val_valid;
-      bc_out_bias_we <= bc_in_bias_we;
       bc_out_drain_req <= bc_in_drain_req & (bc_in_drain_hop != 3'd0);
       qc_out_valid <= qc_in_valid & (qc_in_hop != 3'd0);
       beat_take <= qc_in_valid & (qc_in_hop == 3'd0);
     end
+  end
+
+  // A bias write that has entered the chain reaches every tile, also through a core reset,
+  // because the tables keep their contents through it and must stay equal.
+  always_ff @(posedge clk) begin
+    bc_out_bias_we <= bc_in_bias_we;
   end
 
   // chain data

@@ -229,6 +229,7 @@ module isiro_attn (
     .bias_index   (bias_index),
     .bias_value   (bias_value),
     .busy         (busy),
+    .batch_begin  (batch_begin),
     .cfg_err      (cfg_err),
     .aborted      (aborted),
     .key_period   (key_period),

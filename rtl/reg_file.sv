@@ -23,6 +23,7 @@ module reg_file (
   output logic [15:0] bias_value,
 
   input  logic        busy,
+  input  logic        batch_begin,
   input  logic        cfg_err,
   input  logic        aborted,
   input  logic        key_period,
@@ -65,6 +66,9 @@ module reg_file (
   logic              starting;
   logic              unit_busy;
   logic [4:1]        status;
+  logic [4:1]        status_raised;
+  logic [7:0]        check_cycles;
+  logic              counting;
   logic [31:0]       cycles;
   logic [31:0]       key_periods;
   logic [15:0]       rows_out;
@@ -115,7 +119,7 @@ module reg_file (
     acc_rdata = '0;
     if (hit_status) begin
       acc_rdata[0] = unit_busy;
-      acc_rdata[4:1] = status;
+      acc_rdata[4:1] = status | status_raised;
     end
     if (hit_seq_count) begin
       acc_rdata[6:0] = seq_count;
@@ -147,21 +151,28 @@ module reg_file (
   // control pulses and status
   // The scheduler may need a few cycles after start before it raises busy. starting covers
   // them, so that the configuration cannot change while it is captured and checked.
+  // A status bit is read in the cycle of its pulse, which is the cycle in which busy falls
+  // at the end of a batch, so that no read shows BUSY 0 without the outcome.
+  assign status_raised = {aborted, status_inv, status_ovf, cfg_err};
+
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       start <= 1'b0;
       abort <= 1'b0;
-      bias_we <= 1'b0;
       starting <= 1'b0;
       status <= '0;
     end else begin
       start <= start_accept;
       abort <= write && hit_ctrl && acc_wdata[1] && unit_busy;
-      bias_we <= bias_write;
       starting <= start_accept || (starting && !busy && !cfg_err);
-      status <= (status & ~(write && hit_status ? acc_wdata[4:1] : 4'b0))
-              | {aborted, status_inv, status_ovf, cfg_err};
+      status <= (status & ~(write && hit_status ? acc_wdata[4:1] : 4'b0)) | status_raised;
     end
+  end
+
+  // A performed bias write is passed on also through a core reset, since the tiles keep
+  // their tables through it and each must take the write.
+  always_ff @(posedge clk) begin
+    bias_we <= bias_write;
   end
 
   // counters
@@ -175,17 +186,31 @@ module reg_file (
     end
   end
 
+  // The busy cycles of the configuration check are counted aside and passed to CYCLES when
+  // the batch begins, so that a refused start leaves the last batch's figures.
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n || start_accept) begin
+      check_cycles <= '0;
+    end else if (unit_busy && !counting) begin
+      check_cycles <= check_cycles + 8'd1;
+    end
+  end
+
   // rows_out needs only 16 bits because a batch holds at most 65,535 tokens
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
+      counting <= 1'b0;
       cycles <= '0;
       key_periods <= '0;
       rows_out <= '0;
     end else if (start_accept) begin
-      cycles <= '0;
+      counting <= 1'b0;
+    end else if (batch_begin) begin
+      counting <= 1'b1;
+      cycles <= 32'(check_cycles) + 32'd1;
       key_periods <= '0;
       rows_out <= '0;
-    end else begin
+    end else if (counting) begin
       if (unit_busy) begin
         cycles <= cycles + 32'd1;
       end

@@ -530,7 +530,9 @@ module scheduler (
   end
 
   // end of batch
-  assign finished = stream_done && listed(launch_ptr, launch_ptr, fill) && list_end[launch_ptr[2:0]]
+  // In the first cycle of a batch the stream and list state are still the last batch's until
+  // batch_begin clears them, so that batch could be taken for this one's end.
+  assign finished = !batch_begin && stream_done && listed(launch_ptr, launch_ptr, fill) && list_end[launch_ptr[2:0]]
                  && load_valid == '0 && kv_idle && !launch && hand_count == '0 && !group_valid
                  && !rows_busy;
   assign stopped = load_valid == '0 && kv_idle && !launch && !rows_busy;

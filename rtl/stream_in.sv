@@ -252,8 +252,8 @@ module stream_in #(
     end
   end
 
-  // the reset holds sp_ready low from its assertion until the unit leaves it
-  assign sp_ready = ready && rst_n && unit_rst_n;
+  // low from the first edge after the reset until the unit leaves it
+  assign sp_ready = ready && unit_rst_n;
   assign accept = sp_valid && ready;
 
   // decoder
@@ -275,9 +275,7 @@ module stream_in #(
       k <= '0;
       step <= KEY_TIME;
     end else if (batch_abort) begin
-      // An abort after the last unit clears done and holds it clear until
-      // the next start, or that start would see the old batch finished in
-      // its first cycle.
+      // the decoder stops until the next start
       have <= 1'b0;
       done <= 1'b0;
       halted <= 1'b1;

@@ -111,8 +111,8 @@ module stream_out (
     end
   end
 
-  // the reset holds me_valid low from its assertion until the unit leaves it
-  assign me_valid = head_valid && rst_n && unit_rst_n;
+  // low from the first edge after the reset until the unit leaves it
+  assign me_valid = head_valid && unit_rst_n;
   assign busy = head_valid || count != '0 || dropping;
 
 endmodule
