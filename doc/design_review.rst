@@ -54,7 +54,8 @@ fault. A row marked *open* is covered by a later stage and is not yet run.
        reset and left first after restart.
      - high
      - The synchronized reset is ORed into every clock-gate enable, and
-       ``sp_ready`` and ``me_valid`` are held low by the reset itself.
+       ``sp_ready`` and ``me_valid`` are low from the first ``clk`` edge
+       after ``rst_n`` is asserted until the units leave reset.
      - Top bench run ``core_reset`` with ``me_ready`` low and rows held;
        four-state reset simulation in Icarus (``scripts/reset_sim.sh``, in
        CI).

@@ -242,12 +242,12 @@ cycle ``a`` itself stand, so a decision in cycle ``a`` may still pop a gate
 row.
 
 A row already started into ``stream_out``, with its first output beat on
-``out_valid`` in cycle ``a`` or earlier, is finished. Its remaining beats are
-sent in their usual cycles, because ``stream_out`` works on whole rows. It
-completes a row of which a beat has been taken on ``me_`` and drops every other
-row with all four of its beats. A row whose second read was placed in cycle
-``P`` therefore sends its remaining beats when ``P + 28 <= a < P + 34``, and a
-row with ``a < P + 28`` sends none.
+``out_valid`` in cycle ``a`` or earlier, is finished. Its remaining beats go
+to ``stream_out`` in their usual cycles, two apart, because ``stream_out``
+works on whole rows. It completes a row of which a beat has been taken on
+``me_`` and drops every other row with all four of its beats. A row whose
+second read was placed in cycle ``P`` therefore sends its remaining beats when
+``P + 28 <= a < P + 34``, and a row with ``a < P + 28`` sends none.
 
 The credit counter is set to ``OUT_DEPTH`` and counts ``out_taken`` only up to
 that value, because ``stream_out`` still returns the beats that it passes or

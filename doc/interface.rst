@@ -178,7 +178,9 @@ Scratchpad stream
 -----------------
 
 ``sp_data`` carries one 256-bit beat per transfer (``sp_valid`` and
-``sp_ready`` high at a rising edge of ``clk``). A row is 32 BF16 elements in
+``sp_ready`` high at a rising edge of ``clk``). Once ``sp_valid`` is high, it
+stays high and ``sp_data`` stable until ``sp_ready`` takes the beat. Only the
+rest of an aborted batch is withdrawn. A row is 32 BF16 elements in
 two beats: beat 0 holds elements 0 to 15 and beat 1 elements 16 to 31, element
 ``i`` of a beat in bits ``[16i+15:16i]``. A time beat holds eight unsigned
 32-bit timestamps, slot ``j`` in bits ``[32j+31:32j]``. Every token of a
@@ -199,8 +201,9 @@ offset table. With the groups ``G[0..NG-1]`` of :doc:`spec`:
 
 The interleaved items of ``G[n]`` are numbered from 0. Items 0 to ``Q' - 1``
 carry the query rows of ``G[n+1]`` (``Q'`` its query count, 0 for the last
-group): item ``j`` is query row ``j``, preceded by a query time beat with the
-timestamps of queries ``j`` to ``j + 7`` when ``j`` is a multiple of 8. Items
+group): item ``j`` is query row ``j``, preceded by a query time beat when
+``j`` is a multiple of 8 (the timestamps of queries ``j`` to ``j + 7``, slots
+past the last query zero). Items
 16 to ``15 + Q''`` carry the gate rows of ``G[n-1]``, item ``16 + r`` being
 gate row ``r`` (``Q''`` its query count, 0 for the first group). Items ``Q'``
 to 15 are empty and take no beat, so the gate rows start at item 16 whatever
@@ -222,7 +225,8 @@ Each finished row leaves as four 128-bit beats on ``me_data``, beat ``j``
 holding output elements ``8j`` to ``8j+7``, element ``8j+m`` in bits
 ``[16m+15:16m]``. Rows leave in token order through the whole batch.
 ``me_valid`` stays high and ``me_data`` stable until ``me_ready`` takes the
-beat.
+beat. Whenever the output buffer (``stream_out``) holds a further beat, it
+offers it in the cycle after the edge that takes the previous one.
 
 Register map
 ------------
@@ -273,18 +277,18 @@ The registers are 32 bits wide at word addresses on ``apb_paddr``
      - ``CYCLES``
      - R
      - 0
-     - core cycles from start to idle of the last batch
+     - core cycles in which ``BUSY`` is 1, over the last batch
    * - ``0x024``
      - ``KEY_PERIODS``
      - R
      - 0
-     - key periods launched since start
+     - key periods launched, over the last batch
    * - ``0x028``
      - ``ROWS_OUT``
      - R
      - 0
-     - rows sent on ``me_`` since start, counted a cycle after each row's
-       last beat
+     - rows sent on ``me_``, over the last batch, each counted a cycle
+       after its last beat
    * - ``0x100 + 4n``
      - ``OFFSET[n]``
      - RW
@@ -304,19 +308,24 @@ The registers are 32 bits wide at word addresses on ``apb_paddr``
 Undefined bits read 0. An access completes with ``apb_pslverr`` and no effect
 when its address is not in the map (bias entries at ``BIAS_DEPTH`` and above
 included), when it writes a read-only register, and, while ``BUSY`` is 1, when
-it writes ``SEQ_COUNT``, ``TOTAL_LEN``, ``EPSILON``, an offset, a bias entry or
-``START``. ``STATUS`` and ``ABORT`` may be written while busy. A counter read
-returns its value in the core cycle in which the bridge performs the read. The
-bias tables live in the tiles and are written over the broadcast chain, so
-they cannot be read back.
+it writes ``SEQ_COUNT``, ``TOTAL_LEN``, ``EPSILON``, an offset, a bias entry
+or ``START``. ``STATUS`` and ``ABORT`` may be written while busy. A ``STATUS``
+bit raised in the cycle of its W1C stays set. A counter read returns its value
+in the core cycle in which the bridge performs the read. The bias tables live
+in the tiles and are written over the broadcast chain, so they cannot be read
+back.
 
 Start, abort and idle
 ~~~~~~~~~~~~~~~~~~~~~
 
-Writing ``START`` while idle captures and checks the configuration. A failed
-check raises ``CFG_ERR`` and the unit stays idle. Otherwise ``BUSY`` rises
-and the counters restart. ``BUSY`` falls when the last output beat of the
-batch has been taken on ``me_``.
+Writing ``START`` while idle captures and checks the configuration. For
+``SEQ_COUNT`` in range, ``BUSY`` is high while the offsets are checked. A
+failed check raises ``CFG_ERR`` as ``BUSY`` falls, and a refused ``START``
+leaves the counters as they were. The counters restart only when the check
+passes, and ``BUSY`` falls when the last output beat of the batch has been
+taken on ``me_``. A batch of no tokens takes no beat and sends no row, and it
+ends as soon as the scheduler's group list is complete (Batch start in
+:doc:`Top-level schedule <schedule>`).
 
 Writing ``ABORT`` while busy ends the batch. The scheduler launches no
 further key period or query load. Keys already launched finish their value
@@ -325,25 +334,36 @@ completed, and no later row is sent. After ``ABORT``, ``me_valid`` may fall
 without a transfer only for a beat that opens a row, so a first beat waiting on
 ``me_`` can be withdrawn. ``sp_ready`` falls at once and stays low
 until the next ``START``, and beats held in the input buffers are dropped.
-``ABORTED`` rises in the cycle in which ``BUSY`` falls, once nothing is in
-flight. The unit takes no further beat of the aborted batch, so before the
-next ``START`` software must withdraw the rest of that batch at the
-scratchpad. Writing ``ABORT`` while idle has no effect.
+``ABORTED`` is raised as ``BUSY`` falls, once nothing is in flight. The unit
+takes no further beat of the aborted batch, so before the next ``START``
+software must withdraw the rest of that batch at the scratchpad. Writing
+``ABORT`` while idle has no effect.
 
 The abort reaches the scheduler one ``clk`` cycle after the bridge performs
 the write, which is before ``apb_pready`` rises, and a row whose first beat is
 taken up to that cycle is completed. The remaining beats of such a row are
-offered on consecutive cycles, so each is taken at the first edge at which
-``me_ready`` is high. A ``CTRL`` write with ``START`` set while the unit is
-busy is rejected with ``apb_pslverr`` and has no effect, whatever its
-``ABORT`` bit. A write of ``START`` and ``ABORT`` together while idle starts a
-batch, and its ``ABORT`` bit has no effect.
+offered as in normal operation, each taken at the first edge at which
+``me_ready`` is high. An ``ABORT`` that reaches the scheduler before the
+check has failed ends the batch with ``ABORTED`` alone. Otherwise ``CFG_ERR``
+stands and the ``ABORT`` has no effect.
+
+A read that shows ``BUSY`` 0 also shows the ``ABORTED`` or ``CFG_ERR`` of the
+batch that has just ended, and any ``OVF`` or ``INV`` of its last row.
+
+A ``CTRL`` write with ``START`` set while the unit is busy is rejected with
+``apb_pslverr`` and has no effect, whatever its ``ABORT`` bit. A write of
+``START`` and ``ABORT`` together while idle starts a batch, and its ``ABORT``
+bit has no effect.
 
 Clock domains and resets
 ------------------------
 
 ``apb_clk`` is asynchronous to ``clk``. Only the APB bridge crosses between
-them. Each reset pin is asserted asynchronously and released through a
+them, and its core side answers every access, also while ``rst_n`` is
+asserted. ``clk`` must therefore run for an APB access to complete, and an
+access made while ``clk`` is stopped waits until it runs.
+
+Each reset pin is asserted asynchronously and released through a
 ``reset_sync`` in its own clock, two flip-flops with an asynchronous clear
 that is bypassed from the pin while ``test_mode`` is 1. A domain's
 ``reset_sync`` is cleared by its own pin only. The other domain's reset state
@@ -366,12 +386,17 @@ whenever the core side samples them.
 
 A core reset must never let a request that was raised before it take effect
 after it, since the APB side may already have answered it. The core side
-therefore keeps a reset flag ``crst``, set by the core reset and held until
-the APB side has answered it: the APB side, seeing the synchronized ``crst``
-high, completes any pending access with ``apb_pslverr``, lowers ``req`` and
-raises its own acknowledge ``crst_ack``; the core side clears ``crst`` when it
-sees the synchronized ``crst_ack``, and the APB side lowers ``crst_ack`` when
-it sees ``crst`` low. The core side is armed only while ``crst`` is low, the
+therefore keeps a reset flag ``crst``, which the core reset sets and which
+stays set until the APB side has answered it. The APB side, seeing the
+synchronized ``crst`` high, raises its own acknowledge ``crst_ack``. It
+answers a pending access from the synchronized ``ack`` when that arrives, and
+otherwise with ``apb_pslverr`` one ``apb_clk`` cycle after it has seen
+``crst`` high, once ``crst_ack`` is high. The core reset does not clear
+``ack``, and an ``ack`` raised before ``crst`` has arrived by that cycle, so
+an access that the core side performed before its reset is answered as usual.
+Either answer lowers ``req``. The core side clears ``crst`` when it sees the
+synchronized ``crst_ack``, and the APB side lowers ``crst_ack`` when it sees
+``crst`` low. The core side is armed only while ``crst`` is low, the
 synchronized ``crst_ack`` is low and it has seen ``req`` low. A reset pulse on
 ``rst_n`` of any length, even one shorter than an ``apb_clk`` period, is thus
 seen by the APB side.
@@ -385,17 +410,26 @@ Reset of one domain alone
   scheduler, the stream buffers, the finisher and every tile. Each of these
   units registers the synchronized reset once and acts on the registered
   copy, so all of them enter and leave reset one cycle after the output of
-  ``reset_sync``. ``sp_ready`` and ``me_valid`` are held low from the
-  assertion of the synchronized reset until the units leave reset.
-  A row partly sent on ``me_`` is abandoned.
-* An APB access in progress, or started while the core side is in reset or
-  not yet armed, completes with ``apb_pslverr`` and no effect. The first access
-  after the core side is armed behaves normally.
+  ``reset_sync``. A row partly sent on ``me_`` is abandoned. The bias tables
+  are not reset and keep their entries.
+* ``sp_ready`` and ``me_valid`` keep their value until the first rising edge
+  of ``clk`` after ``rst_n`` is asserted, and are low from that edge on until
+  the units leave reset. A transfer at that edge may still take place, and it
+  is lost with the rest of the batch, because the units register the reset at
+  that edge and the logic behind the port is not yet in reset there. No port
+  takes a transfer while the logic behind it is in reset.
+* An APB access that the core side performed before it entered reset is
+  answered as usual (OKAY, or its usual error), and a bias write so performed
+  takes effect in every tile. An access that the core side had not performed,
+  or one that starts before the APB side has lowered ``crst_ack`` again,
+  completes with ``apb_pslverr`` and no effect. An access that starts 5
+  ``apb_clk`` cycles or more after ``rst_n`` is released behaves normally.
 
 ``apb_rst_n`` alone:
 
-* The APB side returns to idle with ``apb_pready`` and ``apb_pslverr`` low.
-  The core keeps running and keeps its registers.
+* The APB side returns to idle, with ``apb_pready`` and ``apb_pslverr`` low
+  from the first ``apb_clk`` edge after ``apb_rst_n`` is asserted. The core
+  keeps running and keeps its registers.
 * An access whose request the core side had already taken is performed. One
   that it had not taken is not performed. The master sees neither outcome,
   since its access was ended by the reset.
@@ -404,8 +438,8 @@ Reset of one domain alone
 
 In the first two ``clk`` cycles after ``rst_n`` is released (at the output
 of its ``reset_sync``) ``sp_ready`` and ``me_valid`` are 0, and in the first
-``apb_clk`` cycle after ``apb_rst_n`` is released an access starts normally
-and completes as above.
+``apb_clk`` cycle after ``apb_rst_n`` is released (counted from the pin) an
+access starts normally and completes as above.
 
 Scan
 ----

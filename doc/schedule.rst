@@ -86,14 +86,15 @@ At most one of the two beats starts a row, so a row start is never accepted
 without a free slot, whether or not beat ``a`` is taken at edge ``c + 1``.
 When beat ``a`` is the last beat of the batch and ``sp_ready`` is high in cycle
 ``c``, ``sp_ready`` is 0 in cycle ``c + 1``, so that no beat beyond the batch
-can be taken. ``sp_ready`` is forced low while the core reset is asserted.
+can be taken. From the first edge after the core reset is asserted until
+``stream_in`` leaves reset, ``sp_ready`` is low.
 
 Batch start
 -----------
 
 ``start`` from the register file in cycle ``s`` captures ``SEQ_COUNT`` (N) and
 ``TOTAL_LEN``. If N is 0 or above 64, ``cfg_err`` pulses in cycle ``s + 1`` and
-the unit stays idle. Otherwise ``busy`` is high from cycle ``s + 1``. The
+``busy`` stays low. Otherwise ``busy`` is high from cycle ``s + 1``. The
 offset read port is registered, so ``OFFSET[i]`` is checked in cycle
 ``s + 2 + i`` against the previous offset and ``TOTAL_LEN``, and the check
 takes N + 1 cycles. A failed check pulses ``cfg_err`` in the next cycle, and
@@ -103,9 +104,10 @@ After the check the scheduler reads the offset table again, one entry a cycle,
 and writes the groups ``G[0..NG-1]`` of the specification into a list of eight
 entries, each with its query count Q and group index g (K = 16g + Q). A
 sequence of length zero costs three cycles and adds no group. ``sp_ready`` first
-rises once the list is full or complete. The list then always runs ahead of the
-decoder, which never waits for it. A batch of no tokens takes no beat and ends
-as soon as its list is complete.
+rises once the list is full or complete, at most ``4N + 40`` cycles after
+``start``. The list then always runs ahead of the decoder, which never waits
+for it. A batch of no tokens takes no beat and ends as soon as its list is
+complete.
 
 Key periods
 -----------

@@ -33,6 +33,7 @@ design follows the rules below, so that the model and the RTL agree bit for bit.
   overflow status is raised (only when no operand was an infinity or NaN).
   If it is below the normal range the result is a zero of its sign.
 * An exact zero sum is +0, except that (-0) + (-0) is -0.
+* The sign of a product, zero included, is the XOR of the operands' signs.
 * Infinity minus infinity and infinity times zero give NaN. Any NaN operand
   gives NaN. Infinity plus or times a finite non-zero operand gives the
   infinity of the usual sign.
@@ -220,7 +221,7 @@ and ``TOTAL_LEN`` and sets ``CTRL.START``. Sequence ``n`` has the length
 ``L[n] = OFFSET[n+1] - OFFSET[n]``, with ``OFFSET[N]`` read as ``TOTAL_LEN``.
 At start the configuration is captured and checked: ``1 <= N <= 64`` and
 ``OFFSET[0] <= OFFSET[1] <= ... <= OFFSET[N-1] <= TOTAL_LEN``. A failed check
-raises ``STATUS.CFG_ERR``, takes no beat and leaves the unit idle.
+raises ``STATUS.CFG_ERR`` and takes no beat, and the unit returns to idle.
 
 A sequence of length ``L`` is processed in ``ceil(L/16)`` groups. Group ``g``
 has ``Q = min(16, L - 16g)`` queries, the tokens at positions ``16g`` to
@@ -335,7 +336,9 @@ the top does with the same reset, so that the reset reaches each unit's
 registers from a register next to them. Reset clears the
 chain valid bits, the tile's control state, its status bits and the presence
 flags, and forces every clock-gate enable on so that gated registers see it.
-Query, bias, accumulator and drain data are not reset.
+Query, bias, accumulator and drain data are not reset, and neither is
+``bc_in_bias_we`` on its way through the chain, so that a bias write that has
+entered the chain reaches every tile and the tables stay equal.
 
 Floorplan and clocking
 ----------------------
