@@ -74,7 +74,12 @@
    "+test=apb_reset",
    "+test=limits",
    "+test=abort",
-   "+test=regs +abort_case=numerics"
+   "+test=regs +abort_case=numerics",
+   "+test=restart",
+   "+test=refused",
+   "+test=status_end",
+   "+test=bias_reset",
+   "+test=reset_ports"
   ],
   "timescale": "1ns/1ps"
  },

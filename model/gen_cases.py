@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from stream import run_batch, stream_beats
 from tile_cases import TILE_CASES
 from top import simulate
-from top_cases import TOP_CASES
+from top_cases import TOP_CASES, make_batch
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -54,6 +54,30 @@ def stall_patterns(seed, length):
         else:
             mer += [1 if rng.random() < 0.7 else 0 for _ in range(rng.randint(20, 200))]
     return spv, mer[:length]
+
+
+def bias_batch(seed, entry):
+    # every query meets its own key at distance 0, so every row reads POS_BIAS[0]
+    batch = make_batch(random.Random(seed), [16])
+    batch.pos_table[0] = entry
+    return batch
+
+
+# cases of the top testbench's directed runs
+BENCH_CASES = {
+    "seq17": (lambda seed: make_batch(random.Random(seed), [17]), 27),
+    "bias_zero": (lambda seed: bias_batch(seed, 0x0000), 28),
+    "bias_eight": (lambda seed: bias_batch(seed, 0x4100), 28),
+}
+
+
+def check_bias_pair():
+    # a tile that misses a write of the entry must change its row
+    zero, _, _ = run_batch(BENCH_CASES["bias_zero"][0](BENCH_CASES["bias_zero"][1]))
+    eight, _, _ = run_batch(BENCH_CASES["bias_eight"][0](BENCH_CASES["bias_eight"][1]))
+    assert len(zero) == len(eight) == 64
+    for row in range(16):
+        assert zero[4 * row:4 * row + 4] != eight[4 * row:4 * row + 4], f"row {row} does not depend on POS_BIAS[0]"
 
 
 def case_patterns(name, seed):
@@ -106,7 +130,8 @@ def write_top_case(name, batch, spv, mer):
 def main():
     os.makedirs(CASES, exist_ok=True)
     names = set()
-    for name, (builder, seed) in TOP_CASES.items():
+    check_bias_pair()
+    for name, (builder, seed) in {**TOP_CASES, **BENCH_CASES}.items():
         batch = builder(seed)
         spv, mer = case_patterns(name, seed)
         figure, sp, me, start, end, pairs = write_top_case(name, batch, spv, mer)

@@ -249,10 +249,13 @@ module isiro_attn_tb;
   bit           stall_seen = 1'b0;
   logic [127:0] stall_data = '0;
   int           release_edges = 0;
+  bit           reset_unclocked = 1'b0;
   real          first_edge_ns = 0.0;
 
-  always @(negedge rst_n)
+  always @(negedge rst_n) begin
     release_edges = 0;
+    reset_unclocked = 1'b1;
+  end
 
   function automatic bit spv_at(input int cycle);
     if (cycle < spv_count)
@@ -302,6 +305,7 @@ module isiro_attn_tb;
       release_edges = 0;
     else if (release_edges < 1000)
       release_edges++;
+    reset_unclocked = 1'b0;
     sp_fire = 1'b0;
     me_fire = 1'b0;
   endtask
@@ -335,6 +339,13 @@ module isiro_attn_tb;
     sp_fire = sp_valid && sp_ready;
     me_fire = me_valid && me_ready;
     if (!monitor_on) begin
+      stall_seen = 1'b0;
+      return;
+    end
+
+    // from the assertion of rst_n up to the next clk edge the outputs keep their values, and a
+    // transfer at that edge is lost with the batch
+    if (reset_unclocked) begin
       stall_seen = 1'b0;
       return;
     end
@@ -520,7 +531,7 @@ module isiro_attn_tb;
   // batch flow
   real start_write_ns = 0.0;
 
-  task automatic start_batch(input int hold = -1, input bit bad_bias = 1'b0);
+  task automatic start_batch(input int hold = -1, input bit bad_bias = 1'b0, input bit tables_kept = 1'b0);
     logic [31:0] data;
     bit          error;
 
@@ -531,8 +542,10 @@ module isiro_attn_tb;
 
     // a case writes EPSILON only when it differs from the reset value
     reg_write(ADDR_EPSILON, EPSILON_RESET, 1'b0);
-    for (int i = 0; i < apb_count - 1; i++)
-      reg_write(apb_words[i][43:32], apb_words[i][31:0], 1'b0);
+    for (int i = 0; i < apb_count - 1; i++) begin
+      if (!tables_kept || apb_words[i][43:32] < ADDR_POS_BIAS)
+        reg_write(apb_words[i][43:32], apb_words[i][31:0], 1'b0);
+    end
 
     // rejected bias writes of infinity would show in the rows and in STATUS.INV
     if (bad_bias) begin
@@ -1330,6 +1343,521 @@ module isiro_attn_tb;
     print_cycles_figure();
   endtask
 
+  // restart without a reset
+  task automatic show_counters(input string when);
+    logic [31:0] status;
+    logic [31:0] cycles;
+    logic [31:0] periods;
+    logic [31:0] rows;
+    bit          error;
+
+    reg_read(ADDR_STATUS, status, error);
+    reg_read(ADDR_CYCLES, cycles, error);
+    reg_read(ADDR_KEY_PERIODS, periods, error);
+    reg_read(ADDR_ROWS_OUT, rows, error);
+    $display("%s: STATUS 0x%08h, CYCLES %0d, KEY_PERIODS %0d, ROWS_OUT %0d", when, status, cycles, periods, rows);
+  endtask
+
+  // a batch that must run like the first one after a reset, whatever ended before it
+  task automatic batch_after(input string preceding);
+    int waited;
+
+    start_batch();
+    waited = 0;
+    while (!first_taken && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!first_taken) begin
+      mismatch($sformatf("case %s after %s: no scratchpad beat taken in %0d cycles after START",
+                         case_name, preceding, waited));
+      show_counters("batch that did not run");
+      engine_clear();
+      return;
+    end
+    finish_batch();
+    $display("case %s after %s: %0d rows, last beat at cycle %0d", case_name, preceding, me_index / 4, last_beat_cycle);
+  endtask
+
+  task automatic empty_batch();
+    logic [31:0] data;
+    bit          error;
+    int          reads;
+
+    reg_write(ADDR_STATUS, STATUS_STICKY, 1'b0);
+    reg_write(ADDR_SEQ_COUNT, 32'h1, 1'b0);
+    reg_write(ADDR_TOTAL_LEN, 32'h0, 1'b0);
+    reg_write(ADDR_OFFSET, 32'h0, 1'b0);
+    engine_clear();
+    @(negedge clk);
+    sp_limit = 1;
+    accept_forbidden = 1'b1;
+    me_forbidden = 1'b1;
+    traffic_on = 1'b1;
+    reg_write(ADDR_CTRL, CTRL_START, 1'b0);
+
+    reads = 0;
+    data = STATUS_BUSY;
+    while (data[0] && reads < 8) begin
+      reg_read(ADDR_STATUS, data, error);
+      reads++;
+      if (error)
+        mismatch("STATUS read in a batch of no tokens: apb_pslverr");
+    end
+    if (data !== 32'h0)
+      mismatch($sformatf("STATUS 0x%08h after %0d reads in a batch of no tokens, expected 0", data, reads));
+    reg_expect(ADDR_ROWS_OUT, 32'h0);
+    reg_expect(ADDR_KEY_PERIODS, 32'h0);
+    core_cycles(100);
+    if (!sp_valid)
+      mismatch("scratchpad beat not offered");
+    engine_clear();
+  endtask
+
+  task automatic test_restart();
+    string batch_case;
+    int    stream_end;
+    int    waited;
+
+    batch_case = "numerics";
+    void'($value$plusargs("case=%s", batch_case));
+    power_up();
+    load_case(batch_case);
+
+    // the cycle by which every scratchpad beat has been taken
+    start_batch();
+    waited = 0;
+    while (sp_index < sp_count && waited < int'(meta[6]) + 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    stream_end = next_cycle;
+    finish_batch();
+    if (me_count < 8 || int'(me_words[me_count - 8][159:128]) <= stream_end)
+      fatal($sformatf("case %s sends fewer than two rows after its last scratchpad beat", batch_case));
+    batch_after("a batch that ended normally");
+
+    empty_batch();
+    batch_after("a batch of no tokens");
+
+    abort_flowing(stream_end + 1);
+    batch_after("an abort once the stream had ended");
+
+    // ABORT while idle, once the last row has left
+    reg_write(ADDR_CTRL, CTRL_ABORT, 1'b0);
+    core_cycles(20);
+    reg_expect(ADDR_STATUS, 32'h0);
+    batch_after("an ABORT written while idle");
+  endtask
+
+  // refused starts keep the counters of the last batch
+  task automatic refused_start(input string what);
+    logic [31:0] previous [3];
+    logic [31:0] data;
+    bit          error;
+    logic [11:0] counters [3];
+    string       names [3];
+
+    counters = '{ADDR_CYCLES, ADDR_KEY_PERIODS, ADDR_ROWS_OUT};
+    names = '{"CYCLES", "KEY_PERIODS", "ROWS_OUT"};
+    for (int i = 0; i < 3; i++) begin
+      reg_read(counters[i], previous[i], error);
+      if (error)
+        mismatch($sformatf("%s read: apb_pslverr", names[i]));
+    end
+
+    engine_clear();
+    @(negedge clk);
+    sp_limit = 1;
+    accept_forbidden = 1'b1;
+    me_forbidden = 1'b1;
+    traffic_on = 1'b1;
+    reg_write(ADDR_CTRL, CTRL_START, 1'b0);
+    core_cycles(100);
+    reg_expect(ADDR_STATUS, STATUS_CFG_ERR);
+    for (int i = 0; i < 3; i++) begin
+      reg_read(counters[i], data, error);
+      if (error)
+        mismatch($sformatf("%s read: apb_pslverr", names[i]));
+      else if (data !== previous[i])
+        mismatch($sformatf("%s %0d after a START refused for %s, %0d before it", names[i], data, what, previous[i]));
+    end
+    if (!sp_valid)
+      mismatch("scratchpad beat not offered");
+    reg_write(ADDR_STATUS, STATUS_CFG_ERR, 1'b0);
+    reg_expect(ADDR_STATUS, 32'h0);
+    engine_clear();
+  endtask
+
+  task automatic test_refused();
+    string batch_case;
+
+    batch_case = "numerics";
+    void'($value$plusargs("case=%s", batch_case));
+    power_up();
+    load_case(batch_case);
+    start_batch();
+    finish_batch();
+
+    reg_write(ADDR_SEQ_COUNT, 32'd0, 1'b0);
+    refused_start("SEQ_COUNT 0");
+    reg_write(ADDR_SEQ_COUNT, 32'd65, 1'b0);
+    refused_start("SEQ_COUNT 65");
+    reg_write(ADDR_SEQ_COUNT, 32'd2, 1'b0);
+    reg_write(ADDR_OFFSET, 32'd0, 1'b0);
+    reg_write(ADDR_OFFSET + 12'h004, 32'd9, 1'b0);
+    reg_write(ADDR_TOTAL_LEN, 32'd8, 1'b0);
+    refused_start("OFFSET[1] above TOTAL_LEN");
+    reg_write(ADDR_OFFSET, 32'd5, 1'b0);
+    reg_write(ADDR_OFFSET + 12'h004, 32'd3, 1'b0);
+    refused_start("decreasing offsets");
+
+    // the counters restart with the next batch that passes
+    batch_after("refused STARTs");
+  endtask
+
+  // STATUS at the end of a batch
+  task automatic check_end_read(input logic [31:0] data, input bit error, input logic [31:0] outcome,
+                                input string when);
+    if (error)
+      mismatch($sformatf("STATUS read %s: apb_pslverr", when));
+    else if (data[0] && (data & (STATUS_CFG_ERR | STATUS_ABORTED)) != 32'h0)
+      mismatch($sformatf("STATUS 0x%08h %s, BUSY with an outcome", data, when));
+    else if (!data[0] && (data & (STATUS_CFG_ERR | STATUS_ABORTED)) != outcome)
+      mismatch($sformatf("STATUS 0x%08h %s, BUSY 0 without %s alone", data, when,
+                         outcome == STATUS_ABORTED ? "ABORTED" : "CFG_ERR"));
+  endtask
+
+  // row 0 part sent, ABORT, and me_ready released a set number of cycles after an apb_clk edge,
+  // with a STATUS read started at the next apb_clk edge
+  task automatic abort_and_release(input int release_cycles, input bit tables_kept, output bit ended);
+    logic [31:0] data;
+    bit          error;
+    int          reads;
+
+    start_batch(1, 1'b0, tables_kept);
+    wait_beats(2);
+    wait_cycle(int'(me_words[2][159:128]) + 1);
+    if (!me_valid || me_data !== me_words[2][127:0])
+      mismatch("beat 2 of row 0 not held on me_ before the abort");
+    @(negedge clk);
+    abort_sent = 1'b1;
+    abort_pending = 1'b1;
+    reg_write(ADDR_CTRL, CTRL_ABORT, 1'b0);
+    cycle_check = 1'b0;
+    core_cycles(200);
+
+    @(posedge apb_clk);
+    fork
+      begin
+        core_cycles(release_cycles);
+        me_held = 1'b0;
+        follow_mer = 1'b0;
+      end
+      reg_read(ADDR_STATUS, data, error);
+    join
+    ended = !error && !data[0];
+    check_end_read(data, error, STATUS_ABORTED,
+                   $sformatf("with me_ready released %0d cycles after the apb_clk edge", release_cycles));
+
+    reads = 0;
+    while ((error || data[0]) && reads < 8) begin
+      reg_read(ADDR_STATUS, data, error);
+      reads++;
+      check_end_read(data, error, STATUS_ABORTED, "after the release");
+    end
+    if (error || data[0])
+      mismatch($sformatf("STATUS 0x%08h, BUSY %0d reads after the release", data, reads));
+    wait_beats(me_limit);
+    @(negedge clk);
+    me_forbidden = 1'b1;
+    reg_expect(ADDR_ROWS_OUT, 32'h1);
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_cycles(4);
+    rst_n = 1'b1;
+    wait_armed(16, reads);
+    engine_clear();
+  endtask
+
+  // CFG_ERR from the last entry of an offset table of SEQ_COUNT entries, read straight behind START
+  task automatic refusal_end(input int count, output bit ended);
+    logic [31:0] data;
+    bit          error;
+    int          reads;
+
+    for (int n = 0; n < 64; n++) begin
+      if (n == count - 1)
+        reg_write(ADDR_OFFSET + 12'(4 * n), 32'hFFFF, 1'b0);
+      else if (n == bad_entry)
+        reg_write(ADDR_OFFSET + 12'(4 * n), 32'(n + 1), 1'b0);
+    end
+    bad_entry = count - 1;
+    reg_write(ADDR_SEQ_COUNT, 32'(count), 1'b0);
+    apb_edge();
+    apb_transfer(1'b1, ADDR_CTRL, CTRL_START, data, error);
+    if (error)
+      mismatch("START write completed with apb_pslverr");
+    apb_transfer(1'b0, ADDR_STATUS, 32'h0, data, error);
+    ended = !error && !data[0];
+    check_end_read(data, error, STATUS_CFG_ERR, $sformatf("straight behind START with SEQ_COUNT %0d", count));
+
+    reads = 1;
+    while ((error || data[0]) && reads < 8) begin
+      reg_read(ADDR_STATUS, data, error);
+      reads++;
+      check_end_read(data, error, STATUS_CFG_ERR, $sformatf("%0d reads after START with SEQ_COUNT %0d", reads, count));
+    end
+    if (error || data[0])
+      mismatch($sformatf("STATUS 0x%08h, BUSY %0d reads after START with SEQ_COUNT %0d", data, reads, count));
+    reg_write(ADDR_STATUS, STATUS_CFG_ERR, 1'b0);
+  endtask
+
+  int bad_entry = -1;
+
+  task automatic test_status_end();
+    string batch_case;
+    int    early;
+    int    late;
+    int    middle;
+    bit    ended;
+
+    batch_case = "seq17";
+    void'($value$plusargs("case=%s", batch_case));
+    power_up();
+    load_case(batch_case);
+    if (me_count < 8)
+      fatal($sformatf("case %s is too short for the abort", batch_case));
+
+    // bisect the release until the read lands on the cycle in which BUSY falls
+    early = 0;
+    late = int'(60.0 / period_ns) + 1;
+    abort_and_release(early, 1'b0, ended);
+    if (!ended)
+      fatal($sformatf("STATUS read shows BUSY with me_ready released %0d cycles after the apb_clk edge", early));
+    abort_and_release(late, 1'b1, ended);
+    if (ended)
+      fatal($sformatf("STATUS read shows BUSY 0 with me_ready released %0d cycles after the apb_clk edge", late));
+    while (late - early > 1) begin
+      middle = (early + late) / 2;
+      abort_and_release(middle, 1'b1, ended);
+      if (ended)
+        early = middle;
+      else
+        late = middle;
+    end
+    $display("STATUS read in the cycle in which BUSY falls with me_ready released %0d cycles after the apb_clk edge",
+             early);
+
+    // bisect the table length until the read lands on the cycle in which the check fails
+    engine_clear();
+    reg_write(ADDR_STATUS, STATUS_STICKY, 1'b0);
+    reg_write(ADDR_TOTAL_LEN, 32'hFFFE, 1'b0);
+    for (int n = 0; n < 64; n++)
+      reg_write(ADDR_OFFSET + 12'(4 * n), 32'(n + 1), 1'b0);
+    bad_entry = -1;
+    early = 1;
+    late = 64;
+    refusal_end(early, ended);
+    if (!ended)
+      fatal($sformatf("STATUS read straight behind START shows BUSY with SEQ_COUNT %0d", early));
+    refusal_end(late, ended);
+    if (ended)
+      fatal($sformatf("STATUS read straight behind START shows BUSY 0 with SEQ_COUNT %0d", late));
+    while (late - early > 1) begin
+      middle = (early + late) / 2;
+      refusal_end(middle, ended);
+      if (ended)
+        early = middle;
+      else
+        late = middle;
+    end
+    $display("STATUS read in the cycle in which the check fails with SEQ_COUNT %0d", early);
+  endtask
+
+  // core reset during a bias write
+  // after a core reset only the registers that differ from their reset values are written
+  task automatic start_after_reset();
+    logic [31:0] data;
+    bit          error;
+    logic [11:0] address;
+    logic [31:0] value;
+
+    engine_clear();
+    for (int i = 0; i < apb_count - 1; i++) begin
+      address = apb_words[i][43:32];
+      value = apb_words[i][31:0];
+      if (address < ADDR_POS_BIAS
+          && value != (address == ADDR_SEQ_COUNT ? 32'h1 : address == ADDR_EPSILON ? EPSILON_RESET : 32'h0))
+        reg_write(address, value, 1'b0);
+    end
+    @(negedge clk);
+    traffic_on = 1'b1;
+    core_cycles(2);
+    apb_edge();
+    start_write_ns = $realtime;
+    apb_transfer(1'b1, ADDR_CTRL, CTRL_START, data, error);
+    if (error)
+      mismatch("START write completed with apb_pslverr");
+  endtask
+
+  task automatic test_bias_reset();
+    logic [47:0] eight_words [MAX_APB];
+    int          eight_count;
+    logic [31:0] value_zero;
+    logic [31:0] value_eight;
+    logic [31:0] held;
+    logic [31:0] written;
+    logic [31:0] data;
+    bit          error;
+    int          reads;
+    int          errors_before;
+    int          answered [2];
+    real         access_ns;
+    int          last_start;
+
+    power_up();
+    load_case("bias_eight");
+    eight_count = apb_count;
+    for (int i = 0; i < apb_count; i++)
+      eight_words[i] = apb_words[i];
+    value_eight = programmed(ADDR_POS_BIAS, 32'h0);
+    load_case("bias_zero");
+    value_zero = programmed(ADDR_POS_BIAS, 32'h0);
+    if (eight_count != apb_count || value_zero == value_eight)
+      fatal("cases bias_zero and bias_eight must differ in POS_BIAS[0] alone");
+    for (int i = 0; i < apb_count; i++) begin
+      if (eight_words[i] != apb_words[i] && apb_words[i][43:32] != ADDR_POS_BIAS)
+        fatal("cases bias_zero and bias_eight must differ in POS_BIAS[0] alone");
+    end
+
+    for (int i = 0; i < apb_count - 1; i++)
+      reg_write(apb_words[i][43:32], apb_words[i][31:0], 1'b0);
+
+    // the sweep runs from the setup phase to past apb_pready of a plain write, which the master
+    // samples 5 ns before apb_transfer returns
+    apb_edge();
+    access_ns = $realtime;
+    apb_transfer(1'b1, ADDR_POS_BIAS, value_zero, data, error);
+    access_ns = $realtime - access_ns - 5.0;
+    last_start = int'(access_ns / period_ns) + 3;
+    answered = '{0, 0};
+
+    held = value_zero;
+    for (int start = 0; start <= last_start; start++) begin
+      errors_before = errors;
+      written = held == value_zero ? value_eight : value_zero;
+
+      // rst_n low for three cycles, from start cycles after the setup phase is driven
+      apb_edge();
+      fork
+        apb_transfer(1'b1, ADDR_POS_BIAS, written, data, error);
+        begin
+          #(real'(start) * period_ns);
+          rst_n = 1'b0;
+          #(3.0 * period_ns);
+          rst_n = 1'b1;
+        end
+      join
+      answered[error]++;
+      wait_armed(16, reads);
+
+      // every tile holds the written entry after OKAY, and the old one after apb_pslverr
+      if (!error)
+        held = written;
+      load_case(held == value_zero ? "bias_zero" : "bias_eight");
+      start_after_reset();
+      wait_beats(me_count);
+      core_cycles(16);
+      @(negedge clk);
+      traffic_on = 1'b0;
+      reg_expect(ADDR_STATUS, meta[5]);
+
+      // the tables are made equal again after a mismatch
+      if (errors != errors_before) begin
+        if (error)
+          $display("the mismatches above follow rst_n asserted %0d cycles into a write of 0x%04h to POS_BIAS[0] answered with apb_pslverr",
+                   start, written);
+        else
+          $display("the mismatches above follow rst_n asserted %0d cycles into a write of 0x%04h to POS_BIAS[0] answered OKAY",
+                   start, written);
+        reg_write(ADDR_POS_BIAS, value_zero, 1'b0);
+        held = value_zero;
+      end
+    end
+    $display("%0d writes answered OKAY, %0d with apb_pslverr, rst_n asserted 0 to %0d cycles into the access",
+             answered[0], answered[1], last_start);
+    if (answered[0] == 0 || answered[1] == 0)
+      mismatch("the sweep did not cross the cycle in which the write is performed");
+  endtask
+
+  // rst_n asserted between clk edges
+  task automatic reset_in_cycle(input real phase, input bit beat_waiting, input bit tables_kept);
+    logic sp_before;
+    logic me_before;
+    int   tries;
+    int   reads;
+
+    start_batch(beat_waiting ? 1 : -1, 1'b0, tables_kept);
+    if (beat_waiting) begin
+      wait_beats(2);
+      wait_cycle(int'(me_words[2][159:128]) + 4);
+    end
+
+    tries = 0;
+    do begin
+      @(posedge clk);
+      #(phase * period_ns);
+      tries++;
+    end while (!(beat_waiting ? me_valid && !me_ready : sp_ready) && tries < 2000);
+    if (beat_waiting && !(me_valid && !me_ready))
+      fatal("no cycle with a beat waiting on me_");
+    if (!beat_waiting && !sp_ready)
+      fatal("no cycle with sp_ready high");
+
+    sp_before = sp_ready;
+    me_before = me_valid;
+    accept_forbidden = 1'b1;
+    me_forbidden = 1'b1;
+    rst_n = 1'b0;
+    #(0.01 * period_ns);
+    if (sp_ready !== sp_before || me_valid !== me_before)
+      mismatch($sformatf("sp_ready %b, me_valid %b right after rst_n fell %0.2f of a period after a clk edge, %b and %b before",
+                         sp_ready, me_valid, phase, sp_before, me_before));
+    #((0.94 - phase) * period_ns);
+    if (sp_ready !== sp_before || me_valid !== me_before)
+      mismatch($sformatf("sp_ready %b, me_valid %b before the first clk edge after rst_n fell, %b and %b before",
+                         sp_ready, me_valid, sp_before, me_before));
+    @(posedge clk);
+    #(0.5 * period_ns);
+    if (sp_ready !== 1'b0 || me_valid !== 1'b0)
+      mismatch($sformatf("sp_ready %b, me_valid %b after the first clk edge with rst_n low", sp_ready, me_valid));
+    $display("rst_n asserted %0.2f of a period after a clk edge with sp_ready %b, me_valid %b", phase, sp_before, me_before);
+
+    core_cycles(10);
+    rst_n = 1'b1;
+    wait_armed(16, reads);
+    engine_clear();
+  endtask
+
+  task automatic test_reset_ports();
+    string batch_case;
+    real   phases [3];
+
+    batch_case = "numerics";
+    void'($value$plusargs("case=%s", batch_case));
+    power_up();
+    load_case(batch_case);
+    phases = '{0.05, 0.25, 0.45};
+    for (int i = 0; i < 3; i++) begin
+      reset_in_cycle(phases[i], 1'b0, i > 0);
+      reset_in_cycle(phases[i], 1'b1, 1'b1);
+    end
+    start_batch(-1, 1'b0, 1'b1);
+    finish_batch();
+  endtask
+
   // run
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1349,6 +1877,16 @@ module isiro_attn_tb;
         test_core_reset();
       "apb_reset":
         test_apb_reset();
+      "restart":
+        test_restart();
+      "refused":
+        test_refused();
+      "status_end":
+        test_status_end();
+      "bias_reset":
+        test_bias_reset();
+      "reset_ports":
+        test_reset_ports();
       default:
         fatal($sformatf("unknown test %s", test_name));
     endcase
