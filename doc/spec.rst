@@ -382,3 +382,28 @@ with that reason.
        ``ROWS_OUT`` counter
      - sign-off of ``isiro_attn_final_12``: the worst setup paths at SS
        (-49.1 ps) ran from ``me_ready`` into the counter
+   * - a2884a5
+     - ``scheduler`` takes no end decision in the first cycle of a batch
+     - top bench run ``restart``: a second ``START`` after a batch that
+       ended was lost
+   * - a2884a5
+     - ``reg_file`` restarts ``CYCLES``, ``KEY_PERIODS`` and ``ROWS_OUT``
+       when the batch begins, after the check, and counts the check's busy
+       cycles aside
+     - top bench run ``refused``: a refused ``START`` cleared the counters
+   * - a2884a5
+     - ``reg_file`` reads the end-of-batch status pulses into ``STATUS`` in
+       their own cycle
+     - top bench run ``status_end``: a read showed ``BUSY`` 0 without
+       ``ABORTED`` or ``CFG_ERR``
+   * - a2884a5
+     - the bias write enable in ``reg_file``, ``bcast_drive`` and the tile's
+       ``bcast_port`` is not reset, and ``apb_bridge`` keeps ``ack`` through
+       a core reset
+     - top bench run ``bias_reset``: a core reset during a bias write left
+       the tiles' tables unequal
+   * - a2884a5
+     - ``stream_in`` and ``stream_out`` gate ``sp_ready`` and ``me_valid``
+       with the registered reset alone
+     - top bench run ``reset_ports``: both fell between ``clk`` edges when
+       ``rst_n`` was asserted
