@@ -25,7 +25,7 @@ REPORT = run RUN_SCRIPT=flow/report.tcl RUN_LOG_NAME_STEM=3_report REPORT_STAGE=
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-abstract tile-picture \
         top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-eco-edit top-eco-route top-eco-patch top-eco-hold top-picture \
-        top-gds top-eco-run top-eco-edit-run top-eco-route-run top-eco-patch-run top-eco-hold-run top-tile-master check-floorplan ci-flow clean-tile clean-top
+        top-gds top-abstract top-eco-run top-eco-edit-run top-eco-route-run top-eco-patch-run top-eco-hold-run top-tile-master check-floorplan ci-flow clean-tile clean-top
 
 # A stage runs again only when the content of its inputs, its command or a
 # stage that it follows has changed (scripts/stage.py, stamps in
@@ -40,13 +40,16 @@ ECOR_SCRIPTS = flow/isiro_attn/eco_prepare.tcl flow/isiro_attn/eco_fill.tcl flow
                flow/isiro_attn/eco_droute.tcl
 # script of the top's global route stage alone
 GRT_SCRIPTS = flow/isiro_attn/grt_balance.tcl
+# script of the top's views alone
+VIEW_SCRIPTS = flow/isiro_attn/abstract.tcl
 include flow/attn_tile/rtl.mk
 TILE_INPUTS = --inputs $(addprefix rtl/,$(TILE_RTL_FILES)) constraints flow --exclude flow/isiro_attn $(PICTURE_SCRIPTS) \
               constraints/isiro_attn_flow.sdc constraints/isiro_attn_func.sdc constraints/isiro_attn_shift.sdc
-TOP_INPUTS = --inputs rtl constraints flow --exclude $(PICTURE_SCRIPTS) $(ECO_SCRIPTS) $(GRT_SCRIPTS)
-TOP_ROUTE_INPUTS = --inputs rtl constraints flow --exclude $(PICTURE_SCRIPTS) $(ECO_SCRIPTS)
-ECO_INPUTS = --inputs rtl constraints flow --exclude $(PICTURE_SCRIPTS) $(ECOR_SCRIPTS)
-ECOR_INPUTS = --inputs rtl constraints flow --exclude $(PICTURE_SCRIPTS)
+TOP_INPUTS = --inputs rtl constraints flow --exclude $(PICTURE_SCRIPTS) $(ECO_SCRIPTS) $(GRT_SCRIPTS) $(VIEW_SCRIPTS)
+TOP_ROUTE_INPUTS = --inputs rtl constraints flow --exclude $(PICTURE_SCRIPTS) $(ECO_SCRIPTS) $(VIEW_SCRIPTS)
+ECO_INPUTS = --inputs rtl constraints flow --exclude $(PICTURE_SCRIPTS) $(ECOR_SCRIPTS) $(VIEW_SCRIPTS)
+ECOR_INPUTS = --inputs rtl constraints flow --exclude $(PICTURE_SCRIPTS) $(VIEW_SCRIPTS)
+VIEW_INPUTS = --inputs constraints $(VIEW_SCRIPTS)
 
 # tile: each stage starts from the database that the previous one saved
 # Synthesis also takes the copy of the constraints that later stages read, so
@@ -172,6 +175,16 @@ TOP_VARIANT_STAGE = $(patsubst $(TOP_VARIANT):%,%,$(filter $(TOP_VARIANT):%,$(VA
 top-gds:
 	$(STAGE) top-gds-$(TOP_VARIANT) --after $(TOP_VARIANT_STAGE) $(ECO_INPUTS) --outputs $(TOP_FINAL)/6_final.gds -- \
 	  $(TOP) FLOW_VARIANT=$(TOP_VARIANT) do-gds
+
+# LEF and Liberty of the same variant beside its database, one corner a
+# session, with the routed tile's Liberty on the tile instances
+top-abstract:
+	for corner in slow fast typical; do \
+	  $(STAGE) top-abstract-$(TOP_VARIANT)-$$corner --after $(TOP_VARIANT_STAGE) $(VIEW_INPUTS) \
+	    --outputs $(TOP_FINAL)/isiro_attn_$$corner.lib $(TOP_FINAL)/isiro_attn.lef -- \
+	    $(TOP) FLOW_VARIANT=$(TOP_VARIANT) run RUN_SCRIPT=flow/isiro_attn/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner \
+	      CORNERS=$$corner ABSTRACT_STAGE=6_final || exit 1; \
+	done
 
 # timing repair on the routed top, as a flow variant of its own
 # Cells on paths short of setup go from LVT to SLVT in place, so that the
@@ -313,9 +326,12 @@ top-picture:
 	  1600 220 $(CELL_LEFS) $(abspath $(TILE_RESULTS)/attn_tile.lef)
 
 # checks
+# Sign-off holds the final databases to the floorplan rules, since timing
+# repair and the SLVT swap add most of the top's SLVT cells after placement.
+# CI checks the placed tile (ci-flow).
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py attn_tile
-	$(PYTHON) scripts/check_floorplan.py isiro_attn
+	$(PYTHON) scripts/check_floorplan.py attn_tile --odb $(TILE_RESULTS)/6_final.odb
+	$(PYTHON) scripts/check_floorplan.py isiro_attn --odb $(TOP_FINAL)/6_final.odb
 
 ci-flow:
 	$(MAKE) tile-synth
@@ -429,8 +445,9 @@ power-sources:
 scan-sim:
 	$(PYTHON) scripts/scan_sim.py --level all --jobs 4 --top-netlist $(TOP_FINAL)/6_final.v
 
-# both levels from a clean checkout to GDS, then sign-off and the project's
-# own checks; every check runs, and the target fails if any of them failed
+# both levels from a clean checkout to GDS and their LEF and Liberty views,
+# then sign-off and the project's own checks; every check runs, and the
+# target fails if any of them failed
 # The tile's sign-off runs beside the top's flow, and only the top's
 # database stages that the final variant needs are run.
 .PHONY: signoff
@@ -454,6 +471,7 @@ signoff:
 	wait $$tile || status=1; \
 	tail -n 5 build/logs/signoff_attn_tile.log; \
 	if [ $$flow -ne 0 ]; then echo "signoff: the top's flow failed"; exit 1; fi; \
+	$(MAKE) top-abstract || status=1; \
 	signoff run signoff/isiro_attn.toml -j $(SIGNOFF_JOBS) -D variant=$(TOP_VARIANT) || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) scan-sim || status=1; \
