@@ -75,11 +75,7 @@
    "+test=limits",
    "+test=abort",
    "+test=regs +abort_case=numerics",
-   "+test=restart",
-   "+test=refused",
-   "+test=status_end",
-   "+test=bias_reset",
-   "+test=reset_ports"
+   "+test=start_and_reset"
   ],
   "timescale": "1ns/1ps"
  },

@@ -1887,6 +1887,13 @@ module isiro_attn_tb;
         test_bias_reset();
       "reset_ports":
         test_reset_ports();
+      "start_and_reset": begin
+        test_restart();
+        test_refused();
+        test_status_end();
+        test_bias_reset();
+        test_reset_ports();
+      end
       default:
         fatal($sformatf("unknown test %s", test_name));
     endcase
