@@ -48,7 +48,7 @@ MODEL
 
 # stream_out without the reset of head_valid, which drives me_valid
 if [ "$broken" = 1 ]; then
-  sed '/if (!rst_n) begin/,/end else begin/{/head_valid <= 1.b0;/d}' rtl/stream_out.sv \
+  sed '/if (!unit_rst_n) begin/,/end else begin/{/head_valid <= 1.b0;/d}' rtl/stream_out.sv \
     > "$work/stream_out.sv"
   cmp -s rtl/stream_out.sv "$work/stream_out.sv" && fail "stream_out.sv edit did not apply"
   files=${files/rtl\/stream_out.sv/$work/stream_out.sv}
