@@ -71,3 +71,9 @@ isiro_attn_route_17,isiro_attn,detailed route of isiro_attn_grt_rc16 on the fitt
 isiro_attn_final_17,isiro_attn,SLVT swap of isiro_attn_route_17 and sign-off (run 17; DRC run alone in run 18's session: 0 violations on 388 windows),-49.1,-1260.0,-19.3,0,0,
 isiro_attn_patch_18,isiro_attn,useful skew (46 buffers) and hold repair (73 buffers) on isiro_attn_final_17 with incremental routing (run 18; flow timing after the edits; the router's 0 violations left 199 nets without wires and sign-off was stopped),-10.5,-87.7,3.0,,0,
 isiro_attn_patch_19,isiro_attn,run 18's edits on isiro_attn_final_17 with the whole block routed globally after them (ECO_GLOBAL_ROUTE=full; every touched net guided; detailed routing cut off when the working session closed),,,,,,
+attn_tile_route_8,attn_tile,GDS by make signoff from a clean checkout of a2884a5 (run 20; SIGNOFF PASS),10.8,0.0,11.8,0,0,5416.3
+isiro_attn_place_20,isiro_attn,placement on the placed tile's views (run 20; RTL of a2884a5),-27.3,-893.3,-0.6,0,,20834.7
+isiro_attn_cts_20,isiro_attn,clock tree with hold chains (run 20),-6.6,,0.3,,,
+isiro_attn_grt_20,isiro_attn,global route step (run 20; before repair: -54.3 ps setup, -3.87 ns, hold -21.7 ps; after its repairs),-46.3,-723.2,2.3,0,,
+isiro_attn_route_20,isiro_attn,detailed route of isiro_attn_grt_20 (run 20; 26 iterations; flow timing on the routed SPEF),-176.5,-8010.5,-35.2,0,0,
+isiro_attn_final_20,isiro_attn,SLVT swap of isiro_attn_route_20 and sign-off (run 20; sign-off cut off by the session's end before DRC; slew failed on 30 pins),-54.6,-1374.0,-22.1,0,,
