@@ -66,7 +66,7 @@ commit.
 | | | RTL before a2884a5, routed and swapped: -49.1 ps on 55 endpoints (open); +117.7 ps at TT, +209.0 ps at FF | `isiro_attn_final_17` |
 | | | flat, both levels: -64.5 ps at SS on sign-off's worst path (open) | `make flat-timing` on `isiro_attn_final_17` |
 | hold at FF, 8 ps | met | tile: +11.8 ps | `attn_tile_route_8` |
-| | | top: -19.6 ps at SS, -16.8 ps at TT, -22.1 ps at FF on 8, 15 and 60 endpoints in `u_stream_in` (open) | `isiro_attn_final_20` |
+| | | top: -19.6 ps at SS, -16.8 ps at TT, -22.1 ps at FF on 8, 15 and 60 endpoints, the worst into `u_stream_in` (open) | `isiro_attn_final_20` |
 | | | RTL before a2884a5: -19.3 ps at SS, -14.9 ps at FF (open) | `isiro_attn_final_17` |
 | | | top repaired and routed again: +4.3 ps at FF, +15.1 ps at SS | `isiro_attn_final_12` |
 | shift mode, 100 MHz | met | tile met; top setup met, hold as in functional mode (open); all 24 chains shift on run 17's routed databases (not yet run on run 20's) | `attn_tile_route_8`, `isiro_attn_final_20`, `make scan-sim` on `isiro_attn_final_17` |
@@ -194,20 +194,21 @@ begin empty. The tile runs at 6 threads and the top at 8 (`TILE_CORES`,
   input register behind `u_stream_in/u_in_gate`, clocked at 994.7 ps, into
   a register behind `u_kv_stage/u_quarter_gate` at 866.6 ps. The global
   route step names such gates, but its gate edits stay off. A patch of useful
-  skew and hold buffers on that database (`make top-eco-hold`, run 18) read
+  skew and hold buffers on `isiro_attn_final_17` (`make top-eco-hold`, run 18) read
   -7.7 ps in the flow's timing, but left the new cells' nets without wires,
   and its rerun with a full global route (run 19) was cut off in detailed
   routing (`runs/make_signoff_6.rst`).
-- The top's hold: -19.6 ps at SS and -22.1 ps at FF on 8 to 60 endpoints
-  in `u_stream_in`, into the registers behind its clock gates, which are
+- The top's hold: -19.6 ps at SS and -22.1 ps at FF on 8 to 60 endpoints,
+  the worst into `u_stream_in`'s registers behind its clock gates, which are
   clocked late against the column after routing (run 17: -19.3 ps at SS,
   on scan links whose gate was clocked 82.8 ps later than the global route
   estimate said).
 - Flat timing on `isiro_attn_final_17`: setup -64.5 ps at SS, hold -14.9 ps
   at FF. Not yet run on run 20.
 - The top's size: 127,090 cells without buffers and ties in
-  `isiro_attn_final_20`, against sign-off's limit of 51,000. The row finisher, which must finish one FP32 layer-normalized row
-  every 8 cycles to keep the tiles busy, takes about 96,000 of them.
+  `isiro_attn_final_20`, against sign-off's limit of 51,000. The row
+  finisher, which must finish one FP32 layer-normalized row every 8 cycles
+  to keep the tiles busy, takes about 96,000 of them.
 - The top's mutants: 25 of 30 caught against 26. The five survivors change
   no port, and the check's proof that would set them aside reports the
   design too large (`signoff/pending`, a fault of the tool).
