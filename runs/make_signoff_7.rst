@@ -196,13 +196,22 @@ closed, at about 05:45:
            fail hold/func/FF: -0.022149 ns (at least 0), u_stream_in/step[2]$_DFF_P_/QN to u_stream_in/in_step[2]$_DFF_P_/D; 60 of 50033 endpoints miss, by 0.3582 ns in all
    PASS  ir           2 of 2 items passed, 1222 s
    PASS  lvs          7 of 7 items passed, 1233 s
+   OPEN  mutants      1 of 2 items passed, 2147 s
+   PASS  rtl          7 of 7 items passed, 2172 s
+   PASS  exceptions   3 of 3 items passed, 2373 s
+   PASS  constrained  19 of 19 items passed, 2375 s
+   FAIL  clocks       15 of 16 items passed, 2375 s
+           fail port_skew/func/SS/clk: 0.063427 ns (at most 0.05), u_stream_in/span[13]$_DFF_P_/CLK at 0.8917, mean 0.9551; 98 of 498 port registers over
+   PASS  sdc          21 of 21 items passed, 2376 s
 
 Lock, design, structure, grid, placement, coverage, crossings, parasitics
 and corners passed as well. The shift-mode items of slack fail as the
 functional ones do. The drop solver read 1.31% on VDD and 1.85% on VSS.
-DRC, routing, clocks, the constraint checks, mutants and the project's own
-checks after it (flat timing, scan shift, reset simulation) had not
-ended, so the run has no verdict. The floorplan check, run by hand on
+Mutants read 25 of 30 with the same five survivors as before. Port skew
+fails at SS only, on 98 of 498 port registers, the worst the stream
+input's ``span[13]`` at 63.4 ps before the mean. DRC, routing and the
+project's own checks after the sign-off (flat timing, scan shift, reset
+simulation) had not ended, so the run has no verdict. The floorplan check, run by hand on
 both final databases with the Makefile of c818965, passes: column 64.8%,
 SLVT 9,266 of 150,886 cells (6.1%), 16 chains; tile 66.0%, SLVT 1.5%.
 
@@ -224,6 +233,9 @@ SLVT 9,266 of 150,886 cells (6.1%), 16 chains; tile 66.0%, SLVT 1.5%.
    * - IR drop, VDD and VSS
      - 1.26%, 1.48%
      - 1.31%, 1.85%
+   * - port skew at SS
+     - met
+     - 63.4 ps, 98 of 498 port registers over
    * - DRC
      - 0 violations
      - not ended
@@ -239,7 +251,7 @@ global route step's estimate kept under the limit. The skew and hold
 patch on a routed database (``make top-eco-hold``) has not yet completed
 a routing, and no patch was tried on this database.
 
-What was not run: the rest of the sign-off, flat timing, the scan shift
+What was not run: DRC and routing of the sign-off, flat timing, the scan shift
 simulation, and the project's reset simulation. The top's sign-off read
 the bench list of c818965, whose twelve runs include ``start_and_reset``
 with the five tests of a2884a5's mends, and passed it on the RTL (bench)

@@ -32,10 +32,11 @@ enable that a core reset no longer clears, is in the tile.
   iterations (1 h 42 min at 8 threads) and swapped to SLVT in place
   (`isiro_attn_final_20`, commits a2884a5 and c818965, the second changing
   no flow input). Its `signoff run` was cut off when the working session
-  closed, before DRC and the checks after it, so it has no verdict. Of the
-  checks that ended, setup at SS (-54.6 ps on 68 endpoints), hold (-19.6
-  ps at SS, -22.1 ps at FF) and slew on 30 pins fail, and LVS, IR drop
-  (1.31% VDD, 1.85% VSS), equivalence, the gate-level bench, power and 12
+  closed, in DRC and routing, so it has no verdict. Of the checks that
+  ended, setup at SS (-54.6 ps on 68 endpoints), hold (-19.6 ps at SS,
+  -22.1 ps at FF), slew on 30 pins and port skew at SS (63.4 ps) fail, the
+  mutants stay at 25 of 30, and LVS, IR drop (1.31% VDD, 1.85% VSS),
+  equivalence, the gate-level bench, power, the constraint checks and 13
   others pass. The floorplan check passes on both final databases.
 - The best routed top of the RTL before a2884a5, `isiro_attn_final_17`
   (run 17, `runs/make_signoff_5.rst`), read -49.1 ps of setup at SS and
@@ -84,7 +85,7 @@ commit.
 | routing layers | tile M1-M6, top M1-M7 | set in the flow, held by the floorplan check | floorplan |
 | static IR drop | 3% in all (tile 1.0%, top 2.0%) | tile 0.21% from its pins; top 1.31% on VDD and 1.85% on VSS, from 56 bumps a supply in four rows (`doc/integration.rst`); the top's figure holds only for a package or chip grid that feeds the strip at those points | `attn_tile_route_8`, `isiro_attn_final_20` |
 | power | | tile 10.56 mW at TT on its workload; top 192.13 mW | `attn_tile_route_8`, `isiro_attn_final_13` |
-| port skew | registers at ports within 50 ps of the mean clock arrival | met on run 17; the clocks check of run 20 had not ended | `isiro_attn_final_17` |
+| port skew | registers at ports within 50 ps of the mean clock arrival | 63.4 ps at SS, 98 of 498 port registers over, the worst `u_stream_in/span[13]` (open); run 17 met it | `isiro_attn_final_20`, `isiro_attn_final_17` |
 
 ## Building and testing
 
@@ -178,10 +179,11 @@ begin empty. The tile runs at 6 threads and the top at 8 (`TILE_CORES`,
 ## Open
 
 - The top's sign-off on the RTL of a2884a5 (`isiro_attn_final_20`) has
-  no verdict: DRC, routing, clocks, the constraint checks and mutants had
-  not ended when the session closed, nor flat timing, the scan shift
+  no verdict: DRC and routing had not ended when the session closed, nor flat timing, the scan shift
   simulation and the reset simulation after them
   (`runs/make_signoff_7.rst`).
+- Port skew at SS in `isiro_attn_final_20`: 98 of 498 port registers more
+  than 50 ps from the mean, the worst `u_stream_in/span[13]` at 63.4 ps.
 - Slew on 30 pins at SS in `isiro_attn_final_20` (379 ps against 320), the
   40 loads of one BUFx24 wire buffer in `u_stream_in`, which the global
   route step's estimate kept under the limit.
