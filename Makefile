@@ -25,7 +25,7 @@ REPORT = run RUN_SCRIPT=flow/report.tcl RUN_LOG_NAME_STEM=3_report REPORT_STAGE=
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-abstract tile-picture \
         top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-eco-edit top-eco-route top-eco-patch top-eco-hold top-picture \
-        top-gds top-abstract top-eco-run top-eco-edit-run top-eco-route-run top-eco-patch-run top-eco-hold-run top-tile-master check-floorplan ci-flow clean-tile clean-top
+        top-gds top-abstract top-eco-run top-eco-edit-run top-eco-route-run top-eco-patch-run top-eco-hold-run top-eco-hold-route top-tile-master check-floorplan ci-flow clean-tile clean-top
 
 # A stage runs again only when the content of its inputs, its command or a
 # stage that it follows has changed (scripts/stage.py, stamps in
@@ -296,9 +296,9 @@ top-eco-patch-run:
 # routes the whole block globally (ECO_GLOBAL_ROUTE=full). It is not part of
 # make signoff's chain until a run of it passes sign-off.
 ECOH_RESULTS = build/isiro_attn/results/asap7/isiro_attn/ecoh
-ECOH = $(TOP) FLOW_VARIANT=ecoh ECO_VT_SWAP=0 ECO_SKEW=1 ECO_SKEW_OWN_LOOPS=1 ECO_SLEW_REPAIR=0 \
-  ECO_SETUP_ITERATIONS=0 ECO_HOLD_REPAIR=1 HOLD_SLACK_MARGIN=3 ECO_REROUTE_ALL=0 ECO_NEIGHBOURS=0 \
-  ECO_GLOBAL_ROUTE=full NUM_CORES=6
+ECOH = $(TOP) FLOW_VARIANT=ecoh ECO_VT_SWAP=0 ECO_SKEW=1 ECO_SKEW_OWN_LOOPS=1 ECO_SLEW_REPAIR=1 \
+  ECO_SPLIT_MARGIN=20 ECO_SPLIT_GROUP=6 ECO_SETUP_ITERATIONS=0 ECO_HOLD_REPAIR=1 HOLD_SLACK_MARGIN=3 \
+  ECO_REROUTE_ALL=0 ECO_NEIGHBOURS=0 ECO_GLOBAL_ROUTE=full ECO_ROUTE_APART=1
 
 top-eco-hold:
 	$(STAGE) top-eco-hold --after top-eco $(ECOR_INPUTS) --key '$(ECOH)' \
@@ -310,6 +310,10 @@ top-eco-hold-run:
 	cp $(ECO_RESULTS)/6_final.sdc $(ECOH_RESULTS)/eco_start.sdc
 	cp $(ECO_RESULTS)/6_final.spef $(ECOH_RESULTS)/eco_start.spef
 	$(ECOH) run RUN_SCRIPT=flow/isiro_attn/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(MAKE) --no-print-directory top-eco-hold-route
+
+top-eco-hold-route:
+	$(ECOH) run RUN_SCRIPT=flow/isiro_attn/eco_droute.tcl RUN_LOG_NAME_STEM=6_0_droute
 	cp $(TOP_RESULTS)/6_final.sdc $(ECOH_RESULTS)/6_final.sdc
 	$(ECOH) do-6_report
 

@@ -5,8 +5,15 @@
 # with 5_1_grt.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_placed.odb eco_start.sdc
-if {![grt::have_routes]} {
+set block [ord::get_db_block]
+set guided 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]] > 0} {
+    incr guided
+  }
+}
+if {$guided == 0} {
   utl::error FLW 832 "eco: 6_0_eco_placed.odb holds no global routes"
 }
-set block [ord::get_db_block]
+utl::info FLW 833 "eco: $guided nets with route guides"
 source $::env(FLOW_DIR)/isiro_attn/eco_detail_route.tcl

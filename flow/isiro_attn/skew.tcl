@@ -187,6 +187,53 @@ while {$skew_removed} {
 }
 utl::info FLW 819 "skew: $skew_pulled clock pins moved back"
 
+# port registers early against the mean get later
+# On run 20's routed top the stream ports' registers sat on early leaves of
+# the register tree, 98 of them 50 to 63 ps before the mean arrival at SS.
+# Those more than ECO_SKEW_PORT_EARLY ps before it get a chain, as far as
+# the paths that they launch and their data inputs leave room.
+set skew_early [dict create]
+foreach name [dict keys $skew_port_regs] {
+  set inst [get_cells -quiet $name]
+  if {$inst eq "" || [get_pins -quiet $name/CLK] eq "" || [get_pins -quiet $name/D] eq ""} {
+    continue
+  }
+  set latency [skew_latency $inst]
+  if {$latency eq "" || $latency >= $skew_mean_slow - $::env(ECO_SKEW_PORT_EARLY)} {
+    continue
+  }
+  set need [expr {$skew_mean_slow - $::env(ECO_SKEW_PORT_EARLY) - $latency}]
+  set out [skew_worst [skew_pins $inst output] slack_max]
+  set hold [skew_hold_from_others $inst]
+  set room [expr {min($out - $skew_out_kept, $hold - $skew_hold_kept)}]
+  set stages [expr {min(int(ceil($need / $skew_step)), int(floor($room / $skew_step)), $skew_max_stages)}]
+  utl::info FLW 820 [format "skew: port register %s at %.1f ps before the mean, %d stages (outputs %.1f, hold at D %.1f)" \
+    $name [expr {$skew_mean_slow - $latency}] $stages $out $hold]
+  if {$stages < 1} {
+    continue
+  }
+  set db_pin [sta::sta_to_db_pin [get_pins $name/CLK]]
+  dict lappend skew_early [[$db_pin getNet] getName] [list $stages $db_pin]
+}
+set skew_early_regs 0
+set skew_early_chains 0
+if {$skew_apply} {
+  foreach {net_name members} $skew_early {
+    set net [[ord::get_db_block] findNet $net_name]
+    set by_stages [dict create]
+    foreach member $members {
+      dict lappend by_stages {*}$member
+    }
+    foreach {stages iterms} $by_stages {
+      skew_chain $net $iterms $stages skew_$::env(FLOW_VARIANT)_port_$skew_early_chains
+      incr skew_early_chains
+      incr skew_early_regs [llength $iterms]
+    }
+  }
+  sta::arrivals_invalid
+}
+utl::info FLW 821 "skew: $skew_early_regs early port registers delayed in $skew_early_chains chains"
+
 set skew_regs 0
 set skew_buffers 0
 set skew_chains 0
