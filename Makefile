@@ -34,7 +34,7 @@ REPORT = run RUN_SCRIPT=flow/report.tcl RUN_LOG_NAME_STEM=3_report REPORT_STAGE=
 STAGE = $(PYTHON) scripts/stage.py
 PICTURE_SCRIPTS = flow/picture.py flow/picture.tcl
 ECO_SCRIPTS = flow/isiro_attn/eco.tcl flow/isiro_attn/eco_route.tcl flow/isiro_attn/skew.tcl \
-              flow/isiro_attn/vt_swap.tcl flow/isiro_attn/eco_detail_route.tcl flow/isiro_attn/route_check.tcl $(ECOR_SCRIPTS)
+              flow/isiro_attn/vt_swap.tcl flow/isiro_attn/eco_trim.tcl flow/isiro_attn/strap_trim.tcl flow/isiro_attn/eco_detail_route.tcl flow/isiro_attn/route_check.tcl $(ECOR_SCRIPTS)
 # scripts of the routed repair (ecor) alone
 ECOR_SCRIPTS = flow/isiro_attn/eco_prepare.tcl flow/isiro_attn/eco_fill.tcl flow/isiro_attn/eco_fastroute.tcl \
                flow/isiro_attn/eco_droute.tcl
@@ -296,7 +296,7 @@ top-eco-patch-run:
 # routes the whole block globally (ECO_GLOBAL_ROUTE=full). It is not part of
 # make signoff's chain until a run of it passes sign-off.
 ECOH_RESULTS = build/isiro_attn/results/asap7/isiro_attn/ecoh
-ECOH = $(TOP) FLOW_VARIANT=ecoh ECO_VT_SWAP=0 ECO_SKEW=1 ECO_SKEW_OWN_LOOPS=1 ECO_SLEW_REPAIR=1 \
+ECOH = $(TOP) FLOW_VARIANT=ecoh ECO_VT_SWAP=0 ECO_SKEW=1 ECO_SKEW_OWN_LOOPS=1 ECO_SKEW_PORT_EARLY=40 ECO_SLEW_REPAIR=1 \
   ECO_SPLIT_MARGIN=20 ECO_SPLIT_GROUP=6 ECO_SETUP_ITERATIONS=0 ECO_HOLD_REPAIR=1 HOLD_SLACK_MARGIN=3 \
   ECO_REROUTE_ALL=0 ECO_NEIGHBOURS=0 ECO_GLOBAL_ROUTE=full ECO_ROUTE_APART=1
 
@@ -314,6 +314,7 @@ top-eco-hold-run:
 
 top-eco-hold-route:
 	$(ECOH) run RUN_SCRIPT=flow/isiro_attn/eco_droute.tcl RUN_LOG_NAME_STEM=6_0_droute
+	$(ECOH) run RUN_SCRIPT=flow/isiro_attn/eco_trim.tcl RUN_LOG_NAME_STEM=6_0_trim
 	cp $(TOP_RESULTS)/6_final.sdc $(ECOH_RESULTS)/6_final.sdc
 	$(ECOH) do-6_report
 

@@ -123,11 +123,9 @@ export ECO_SKEW_MAX_STAGES = 4
 export ECO_SKEW_OUT_KEPT = 15
 export ECO_SKEW_HOLD_KEPT = 10
 # registers at these ports stay within ECO_SKEW_PORT_LIMIT ps after the
-# mean clock arrival at SS, and those more than ECO_SKEW_PORT_EARLY ps
-# before it are delayed
+# mean clock arrival at SS
 export ECO_SKEW_PORTS = sp_* me_* apb_p*
 export ECO_SKEW_PORT_LIMIT = 45
-export ECO_SKEW_PORT_EARLY = 40
 # hold room counted without the register's own loop
 export ECO_SKEW_OWN_LOOPS ?= 0
 # Setup on the routed top is taken up by swapping LVT cells to SLVT, which

@@ -190,10 +190,15 @@ utl::info FLW 819 "skew: $skew_pulled clock pins moved back"
 # port registers early against the mean get later
 # On run 20's routed top the stream ports' registers sat on early leaves of
 # the register tree, 98 of them 50 to 63 ps before the mean arrival at SS.
-# Those more than ECO_SKEW_PORT_EARLY ps before it get a chain, as far as
-# the paths that they launch and their data inputs leave room.
+# With ECO_SKEW_PORT_EARLY set, those more than that many ps before it get
+# a chain, as far as the paths that they launch and their data inputs leave
+# room.
 set skew_early [dict create]
-foreach name [dict keys $skew_port_regs] {
+set skew_early_regs_all {}
+if {[info exists ::env(ECO_SKEW_PORT_EARLY)]} {
+  set skew_early_regs_all [dict keys $skew_port_regs]
+}
+foreach name $skew_early_regs_all {
   set inst [get_cells -quiet $name]
   if {$inst eq "" || [get_pins -quiet $name/CLK] eq "" || [get_pins -quiet $name/D] eq ""} {
     continue
