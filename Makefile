@@ -34,7 +34,7 @@ REPORT = run RUN_SCRIPT=flow/report.tcl RUN_LOG_NAME_STEM=3_report REPORT_STAGE=
 STAGE = $(PYTHON) scripts/stage.py
 PICTURE_SCRIPTS = flow/picture.py flow/picture.tcl
 ECO_SCRIPTS = flow/isiro_attn/eco.tcl flow/isiro_attn/eco_route.tcl flow/isiro_attn/skew.tcl \
-              flow/isiro_attn/vt_swap.tcl flow/isiro_attn/eco_trim.tcl flow/isiro_attn/strap_trim.tcl flow/isiro_attn/eco_detail_route.tcl flow/isiro_attn/route_check.tcl $(ECOR_SCRIPTS)
+              flow/isiro_attn/vt_swap.tcl flow/isiro_attn/eco_trim.tcl flow/isiro_attn/eco_detail_route.tcl flow/isiro_attn/route_check.tcl $(ECOR_SCRIPTS)
 # scripts of the routed repair (ecor) alone
 ECOR_SCRIPTS = flow/isiro_attn/eco_prepare.tcl flow/isiro_attn/eco_fill.tcl flow/isiro_attn/eco_fastroute.tcl \
                flow/isiro_attn/eco_droute.tcl
@@ -158,7 +158,8 @@ top-cts:
 # buffer of their own (at most 64), repairs slew and capacitance, and opens
 # the band's top row for the filler cells.
 TOP_GRT = POST_GLOBAL_ROUTE_TCL=flow/isiro_attn/grt_balance.tcl GRT_BALANCE=0 GRT_BALANCE_STEP=24 \
-  GRT_BALANCE_MAX=4 GRT_REPAIR=1 GRT_SETUP_ITERATIONS=100 GRT_CLOCK_SLEW=80 GRT_CLOCK_SLEW_MAX=64
+  GRT_BALANCE_MAX=4 GRT_REPAIR=1 GRT_SETUP_ITERATIONS=100 GRT_CLOCK_SLEW=80 GRT_CLOCK_SLEW_MAX=64 \
+  GRT_PORT_EARLY=30 GRT_PORT_OUT_KEPT=15 GRT_PORT_HOLD_KEPT=10
 
 top-route:
 	$(STAGE) top-route --after top-cts $(TOP_ROUTE_INPUTS) --outputs $(TOP_RESULTS)/5_route.odb -- \

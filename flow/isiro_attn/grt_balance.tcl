@@ -322,6 +322,118 @@ if {[llength $over] > $::env(GRT_CLOCK_SLEW_MAX)} {
   utl::warn FLW 848 "clock slew: only the $::env(GRT_CLOCK_SLEW_MAX) slowest get a buffer"
   set over [lrange $over 0 [expr {$::env(GRT_CLOCK_SLEW_MAX) - 1}]]
 }
+# port registers early against the mean clock arrival get later
+# Sign-off holds the registers on port paths within 50 ps of the mean clock
+# arrival at every corner. On run 20's routed top, 98 of the stream ports'
+# registers sat on early leaves of the ungated register tree, 50 to 63 ps
+# before the mean at SS, and 48 of its 68 setup misses ran from sp_valid
+# into such registers. Each clk port register more than GRT_PORT_EARLY ps
+# before the mean at the slow corner gets a chain of BUFx4 ahead of its
+# clock pin (GRT_BALANCE_STEP ps each, at most GRT_BALANCE_MAX), as far as
+# the setup of the paths that it launches (less GRT_PORT_OUT_KEPT ps) and
+# the hold at its data pin from other registers and ports (less
+# GRT_PORT_HOLD_KEPT ps) leave room; registers on one clock net that need
+# the same count share a chain. The chains are made with the clock slew
+# buffers below, after the repairs, which do not see them; the registers
+# that get a clock slew buffer are left out. GRT_PORT_EARLY = 0 turns the
+# step off.
+proc grt_port_hold {inst} {
+  set name [get_full_name $inst]
+  set items {}
+  foreach path [find_timing_paths -to [get_pins $name/D] -path_delay min \
+                  -group_path_count 20 -endpoint_path_count 20 -unique_paths_to_endpoint] {
+    lappend items [list [get_property $path startpoint] [get_property $path slack]]
+  }
+  set worst 1e9
+  set last 1e9
+  foreach item $items {
+    lassign $item start slack
+    set last $slack
+    if {$start in {NULL {}}} {
+      continue
+    }
+    if {![$start is_top_level_port] && [get_full_name [$start instance]] eq $name} {
+      continue
+    }
+    set worst [expr {min($worst, $slack)}]
+  }
+  return [expr {min($worst, $last)}]
+}
+proc grt_port_out {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set port_early {}
+if {$::env(GRT_PORT_EARLY) > 0} {
+  set port_mean [mean_clock_arrival clk slow]
+  set port_regs [dict create]
+  set port_in {}
+  set port_out {}
+  foreach port [get_ports $::env(ECO_SKEW_PORTS)] {
+    if {[get_property $port direction] eq "input"} {
+      lappend port_in $port
+    } else {
+      lappend port_out $port
+    }
+  }
+  foreach pin [get_fanout -from $port_in -endpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      dict set port_regs [get_full_name [$pin instance]] 1
+    }
+  }
+  foreach pin [get_fanin -to $port_out -startpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      dict set port_regs [get_full_name [$pin instance]] 1
+    }
+  }
+  set slew_pins {}
+  foreach entry $over {
+    lappend slew_pins [get_full_name [lindex $entry 1]]
+  }
+  set port_late 0
+  set port_short 0
+  foreach name [lsort [dict keys $port_regs]] {
+    if {[get_pins -quiet $name/CLK] eq "" || [get_pins -quiet $name/D] eq "" || "$name/CLK" in $slew_pins} {
+      continue
+    }
+    set pin [get_pins $name/CLK]
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $found clk slow]} {
+      continue
+    }
+    set latency [sta::time_sta_ui [dict get $found clk slow]]
+    if {$latency > $port_mean + $::env(GRT_PORT_EARLY)} {
+      incr port_late
+    }
+    if {$latency >= $port_mean - $::env(GRT_PORT_EARLY)} {
+      continue
+    }
+    set inst [get_cells $name]
+    set need [expr {$port_mean - $::env(GRT_PORT_EARLY) - $latency}]
+    set out [grt_port_out $inst]
+    set hold [grt_port_hold $inst]
+    set room [expr {min($out - $::env(GRT_PORT_OUT_KEPT), $hold - $::env(GRT_PORT_HOLD_KEPT))}]
+    set stages [expr {min(int(ceil($need / $::grt_step)), int(floor($room / $::grt_step)), $::env(GRT_BALANCE_MAX))}]
+    utl::info FLW 853 [format "port skew: %s at %.1f ps before the mean of %.1f ps, %d stages (outputs %.1f, hold at D %.1f)" \
+      $name [expr {$port_mean - $latency}] $port_mean $stages $out $hold]
+    if {$stages < 1} {
+      incr port_short
+      continue
+    }
+    lappend port_early [list [sta::sta_to_db_pin $pin] $stages]
+  }
+  utl::info FLW 854 "port skew: [dict size $port_regs] port registers, [llength $port_early] to be delayed, $port_short early without room, $port_late late by more than $::env(GRT_PORT_EARLY) ps"
+}
+
 global_route -start_incremental
 if {[llength $over] > 0} {
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -346,7 +458,66 @@ if {[llength $over] > 0} {
     incr index
   }
 }
+# the port registers' chains, one a clock net and stage count
+set port_groups [dict create]
+foreach entry $port_early {
+  lassign $entry iterm stages
+  dict lappend port_groups [list [[$iterm getNet] getName] $stages] $iterm
+}
+set port_chains 0
+set port_buffers 0
+dict for {key iterms} $port_groups {
+  lassign $key net_name stages
+  set net [$block findNet $net_name]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    $iterm disconnect
+  }
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set x [expr {round(double($x) / [llength $iterms]) / $site * $site}]
+  set y [expr {round(double($y) / [llength $iterms])}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name port_skew_grt_${port_chains}_$stage
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    incr port_buffers
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  incr port_chains
+}
+utl::info FLW 855 "port skew: [llength $port_early] port registers behind $port_chains chains of $port_buffers buffers"
 grt_reroute repair
+if {$::env(GRT_PORT_EARLY) > 0} {
+  set port_mean [mean_clock_arrival clk slow]
+  set port_offsets {}
+  foreach name [dict keys $port_regs] {
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin eq ""} {
+      continue
+    }
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $found clk slow]} {
+      lappend port_offsets [expr {[sta::time_sta_ui [dict get $found clk slow]] - $port_mean}]
+    }
+  }
+  if {[llength $port_offsets] > 0} {
+    set port_offsets [lsort -real $port_offsets]
+    utl::info FLW 856 [format "port skew: %d clk port registers from %.1f to %.1f ps of the mean of %.1f ps at SS after the chains" \
+      [llength $port_offsets] [lindex $port_offsets 0] [lindex $port_offsets end] $port_mean]
+  }
+}
 foreach entry $over {
   set pin [lindex $entry 1]
   if {[get_property $pin slew_max] > $::env(GRT_CLOCK_SLEW)} {

@@ -46,8 +46,8 @@ proc trim_place {inst box} {
 }
 
 # obstructions and supply pins of the tiles, by layer
-set trim_obstructions [dict create]
-set trim_pins [dict create]
+set ::trim_obstructions [dict create]
+set ::trim_pins [dict create]
 foreach inst [$trim_block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
@@ -58,7 +58,7 @@ foreach inst [$trim_block getInsts] {
     if {$layer eq "NULL"} {
       continue
     }
-    dict lappend trim_obstructions [$layer getName] \
+    dict lappend ::trim_obstructions [$layer getName] \
       [trim_place $inst [list [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]]
   }
   foreach mterm [$master getMTerms] {
@@ -71,7 +71,7 @@ foreach inst [$trim_block getInsts] {
         if {$layer eq "NULL"} {
           continue
         }
-        dict lappend trim_pins [$mterm getName],[$layer getName] \
+        dict lappend ::trim_pins [$mterm getName],[$layer getName] \
           [trim_place $inst [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
       }
     }
