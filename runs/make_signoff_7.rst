@@ -251,8 +251,67 @@ global route step's estimate kept under the limit. The skew and hold
 patch on a routed database (``make top-eco-hold``) has not yet completed
 a routing, and no patch was tried on this database.
 
-What was not run: DRC and routing of the sign-off, flat timing, the scan shift
-simulation, and the project's reset simulation. The top's sign-off read
-the bench list of c818965, whose twelve runs include ``start_and_reset``
-with the five tests of a2884a5's mends, and passed it on the RTL (bench)
-and on the final netlist (gatesim).
+The top's sign-off read the bench list of c818965, whose twelve runs
+include ``start_and_reset`` with the five tests of a2884a5's mends, and
+passed it on the RTL (bench) and on the final netlist (gatesim).
+
+The top's sign-off to its end
+-----------------------------
+
+In the next working session the build folder had survived, and ``signoff
+run signoff/isiro_attn.toml -j 6 -D variant=eco`` ran again on the same
+database from the checkout of 15b112c (which changes only the README,
+``runs/`` and ``signoff/pending``), from 06:18 to 07:59 with its own
+output folder. The checks that had ended before gave the same figures.
+The rest:
+
+.. code-block:: text
+
+   FAIL  routing      4 of 5 items passed, 3513 s
+           fail shorts: 2 shorts: VSS to the obstruction of u_tile_1 on M6 at 120.966 149.539 um, VSS to the obstruction of u_tile_6 on M6 at 423.365 149.539 um
+   OPEN  mutants      1 of 2 items passed, 4426 s
+   PASS  drc          3 of 3 items passed, 6053 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   FAIL  record       15 of 17 items passed, 0 s
+           fail excepted_endpoints: 5462, recorded as 5464 (within 0.02)
+           fail hold_slack_ns: -0.022149, recorded as 0.004266 (within 0.02)
+   SIGNOFF FAIL isiro_attn (not signed off): 23 passed; failed: routing, record; open: mutants, size, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+DRC is clean on all 388 windows. The two shorts are pieces of the top's
+grid. The M6 straps in the channels end in a via to the M7 strap above
+them, and at ``u_tile_1`` and ``u_tile_6`` that M7 strap crosses the
+tile's edge, so the via and the strap's end lie 0.43 um inside the tile's
+M6 obstruction, in the top row (y 149.487 to 149.775 um, above the tile's
+own pins). ``flow/isiro_attn/strap_trim.tcl`` removes such pieces with
+their vias. On this database it found exactly these two (six shapes), and
+``check_power_grid`` still read every VDD and VSS shape connected. The
+routed ECO of run 21 (``runs/isiro_attn_route_8.rst``) was to run it after
+its routing, which did not end; from run 22 on, the top's flow runs it as
+the grid is built. The record fails because ``runs/signoff.csv`` still
+held run 17's hold figure.
+
+The project's own checks ran by hand on the same databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make scan-sim``
+     - SCAN PASS, the 16 chains of the top and the 8 of the tile shifted
+   * - ``make reset-sim``
+     - RESET-X PASS, control outputs known for 400 core cycles after reset
+   * - ``make flat-timing`` (with both levels' sign-off outputs)
+     - FLAT FAIL: setup -80.1 ps at SS in functional mode, hold -35.6 ps at FF in both modes; shift setup passes
+   * - ``make check-floorplan``
+     - passed, as above
+
+Flat timing reads the same worst setup path as sign-off, ``sp_valid`` into
+``u_scheduler/unit_ptr[3]``, but counts the input delay from a reference
+clocked at 1,042.0 ps, the mean over both levels' registers, against
+sign-off's 1,016.5 ps. Its worst hold path runs from
+``u_bcast_drive/query_data[31]``, clocked at 539.7 ps at FF, into
+``u_tile_7/u_bcast_port/qc_out_data[31]`` inside the tile, clocked at
+735.6 ps. The top's sign-off, which reads the tile's Liberty view there,
+gives that path -10.9 ps at FF, one of its 60 misses.

@@ -77,3 +77,4 @@ isiro_attn_cts_20,isiro_attn,clock tree with hold chains (run 20),-6.6,,0.3,,,
 isiro_attn_grt_20,isiro_attn,global route step (run 20; before repair: -54.3 ps setup, -3.87 ns, hold -21.7 ps; after its repairs),-46.3,-723.2,2.3,0,,
 isiro_attn_route_20,isiro_attn,detailed route of isiro_attn_grt_20 (run 20; 26 iterations; flow timing on the routed SPEF),-176.5,-8010.5,-35.2,0,0,
 isiro_attn_final_20,isiro_attn,SLVT swap of isiro_attn_route_20 and sign-off (run 20; sign-off cut off in DRC when the working session closed; slew failed on 30 pins and port skew at SS),-54.6,-1374.0,-22.1,0,,
+isiro_attn_eco_21,isiro_attn,skew and port chains (108 registers; 31 setup buffers); slew (108 buffers) and hold repair (133 buffers) on isiro_attn_final_20 as variant ecoh (run 21; flow timing after the edits on the routed parasitics; detailed routing cut off in its second iteration when the machine was shut down),-16.7,-64.1,3.0,,,
