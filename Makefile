@@ -34,7 +34,7 @@ REPORT = run RUN_SCRIPT=flow/report.tcl RUN_LOG_NAME_STEM=3_report REPORT_STAGE=
 STAGE = $(PYTHON) scripts/stage.py
 PICTURE_SCRIPTS = flow/picture.py flow/picture.tcl
 ECO_SCRIPTS = flow/isiro_attn/eco.tcl flow/isiro_attn/eco_route.tcl flow/isiro_attn/skew.tcl \
-              flow/isiro_attn/vt_swap.tcl flow/isiro_attn/eco_trim.tcl flow/isiro_attn/eco_detail_route.tcl flow/isiro_attn/route_check.tcl $(ECOR_SCRIPTS)
+              flow/isiro_attn/vt_swap.tcl flow/isiro_attn/eco_trim.tcl flow/isiro_attn/strap_trim.tcl flow/isiro_attn/eco_detail_route.tcl flow/isiro_attn/route_check.tcl $(ECOR_SCRIPTS)
 # scripts of the routed repair (ecor) alone
 ECOR_SCRIPTS = flow/isiro_attn/eco_prepare.tcl flow/isiro_attn/eco_fill.tcl flow/isiro_attn/eco_fastroute.tcl \
                flow/isiro_attn/eco_droute.tcl
@@ -189,7 +189,12 @@ top-abstract:
 
 # timing repair on the routed top, as a flow variant of its own
 # Cells on paths short of setup go from LVT to SLVT in place, so that the
-# routed wires stay (flow/isiro_attn/vt_swap.tcl).
+# routed wires stay (flow/isiro_attn/vt_swap.tcl). Supply strap pieces that
+# reach into a tile's obstruction are then removed with their vias
+# (flow/isiro_attn/eco_trim.tcl, strap_trim.tcl): run 20's routed top
+# failed sign-off's routing check on two of them. On the floorplan's
+# database, before the tree step gives the tiles the routed tile's master,
+# the trim found none (run 22's first start), so it runs here.
 ECO_RESULTS = build/isiro_attn/results/asap7/isiro_attn/eco
 ECO = $(TOP) FLOW_VARIANT=eco
 
@@ -203,6 +208,7 @@ top-eco-run:
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
 	cp $(TOP_RESULTS)/6_final.spef $(ECO_RESULTS)/eco_start.spef
 	$(ECO) run RUN_SCRIPT=flow/isiro_attn/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ECO) run RUN_SCRIPT=flow/isiro_attn/eco_trim.tcl RUN_LOG_NAME_STEM=6_0_trim
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO) do-6_report
 

@@ -41,7 +41,6 @@ export MAX_ROUTING_LAYER = M7
 
 # power grid
 export PDN_TCL = $(FLOW_DIR)/isiro_attn/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/isiro_attn/pdn_trim.tcl
 
 # placement
 export PLACE_DENSITY = 0.66
