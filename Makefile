@@ -157,9 +157,15 @@ top-cts:
 # The same step gives register clock pins over 80 ps at the slow corner a
 # buffer of their own (at most 64), repairs slew and capacitance, and opens
 # the band's top row for the filler cells.
+# Its delay chains for early port registers (GRT_PORT_EARLY) are off: in
+# run 22, at 30 ps, they put 77 registers behind 12 one-buffer chains,
+# and the step's setup after its repairs read -116.2 ps where run 20's had
+# read -46.3 ps, and its hold -3.3 ps on scan inputs of chained registers,
+# whose room the step counts at the D pin only. A BUFx4 shared by many
+# clock pins delays far more than the 24 ps that the step assumes.
 TOP_GRT = POST_GLOBAL_ROUTE_TCL=flow/isiro_attn/grt_balance.tcl GRT_BALANCE=0 GRT_BALANCE_STEP=24 \
   GRT_BALANCE_MAX=4 GRT_REPAIR=1 GRT_SETUP_ITERATIONS=100 GRT_CLOCK_SLEW=80 GRT_CLOCK_SLEW_MAX=64 \
-  GRT_PORT_EARLY=30 GRT_PORT_OUT_KEPT=15 GRT_PORT_HOLD_KEPT=10
+  GRT_PORT_EARLY=0 GRT_PORT_OUT_KEPT=15 GRT_PORT_HOLD_KEPT=10
 
 top-route:
 	$(STAGE) top-route --after top-cts $(TOP_ROUTE_INPUTS) --outputs $(TOP_RESULTS)/5_route.odb -- \
