@@ -22,35 +22,38 @@ The RTL is that of commit a2884a5: the freeze (902e251), the row counter of
 with a test each (`doc/spec.rst`, RTL freeze). One of them, the bias write
 enable that a core reset no longer clears, is in the tile.
 
-- The tile `attn_tile` is **signed off** on this RTL: `make signoff` from a
-  clean checkout of a2884a5 (run 20, `runs/make_signoff_7.rst`) built it
-  and `signoff run` gave SIGNOFF PASS on `attn_tile_route_8`, with setup
-  +10.8 ps at SS, hold +11.8 ps and 10.56 mW. The RTL before the mends was
-  signed off five times, last as `attn_tile_route_7`.
-- The top `isiro_attn` is **not signed off**. Run 20 took it to GDS on
-  this RTL: placed, given its tree, routed without violations in 26
-  iterations (1 h 42 min at 8 threads) and swapped to SLVT in place
-  (`isiro_attn_final_20`, commits a2884a5 and c818965, the second changing
-  no flow input). Its `signoff run` was cut off when the working session
-  closed, in DRC and routing, so it has no verdict. Of the checks that
-  ended, setup at SS (-54.6 ps on 68 endpoints), hold (-19.6 ps at SS,
-  -22.1 ps at FF), slew on 30 pins and port skew at SS (63.4 ps) fail, the
-  mutants stay at 25 of 30, and LVS, IR drop (1.31% VDD, 1.85% VSS),
-  equivalence, the gate-level bench, power, the constraint checks and 13
-  others pass. The floorplan check passes on both final databases.
-- The best routed top of the RTL before a2884a5, `isiro_attn_final_17`
-  (run 17, `runs/make_signoff_5.rst`), read -49.1 ps of setup at SS and
-  -19.3 ps of hold, with DRC, LVS, IR drop, slew and 20 other checks
-  passed. Its database did not survive its machine. The failing items of
-  run 20 stand in `signoff/pending` one by one, with the top's size and
-  its mutants.
+- The tile `attn_tile` is **signed off** on this RTL: `make signoff` from
+  a clean checkout built it twice, in run 20 (a2884a5,
+  `runs/make_signoff_7.rst`) and run 22 (06c63de,
+  `runs/make_signoff_8.rst`), and `signoff run` gave SIGNOFF PASS on both
+  (`attn_tile_route_8`, `attn_tile_route_9`) with the same figures: setup
+  +10.8 ps at SS, hold +11.8 ps, 10.56 mW.
+- The top `isiro_attn` is **not signed off**. Its best database of this
+  RTL is `isiro_attn_final_20` (run 20: placed, given its tree, routed
+  without violations and swapped to SLVT in place). Its `signoff run` ran
+  to its end: SIGNOFF FAIL, 23 checks passed, among them DRC (0 violations
+  on 388 windows), LVS, IR drop (1.31% VDD, 1.85% VSS), the gate-level
+  bench and power. Routing failed on two VSS strap pieces inside tile
+  obstructions, and the record on figures that `runs/signoff.csv` now
+  holds. Open: setup at SS (-54.6 ps on 68 endpoints), hold (-19.6 ps at
+  SS, -16.8 ps at TT, -22.1 ps at FF), port skew at SS (63.4 ps), slew on
+  30 pins, the size and the mutants. The scan shift and reset simulations
+  passed on it; flat timing failed (-80.1 ps, -35.6 ps). Its database did
+  not survive its machine.
+- Run 21 patched that database (`make top-eco-hold`, variant `ecoh`,
+  commits ae50ddd and 964f7b3) to -16.7 ps of setup and +3.0 ps of hold in
+  the flow's timing, but the machine was shut down in its detailed routing
+  (`runs/isiro_attn_route_8.rst`). Run 22 tried delay chains for early port
+  registers in the global route step; they cost 70 ps of setup there
+  (-116.2 ps against run 20's -46.3 ps), so detailed routing was stopped
+  and d802747 turns them off. The strap trim now runs after the SLVT swap
+  (`top-eco`, 10ab094); no routed top has been built with it yet.
 
 The ECO targets `top-eco-edit`, `top-eco-route` (variant `ecor`),
 `top-eco-patch` (`ecop`) and `top-eco-hold` (`ecoh`) are not part of `make
-signoff` or CI. They patch a routed top of the RTL before a2884a5 and were
-last run at commit 3a5b22d (`ecor`, `isiro_attn_final_12`) and 793eed5
-(`ecoh`, run 19, cut off in detailed routing); `ecop` has never run to
-its end.
+signoff` or CI. `ecoh` last ran at 964f7b3 (run 21, cut off in detailed
+routing), `ecor` at 3a5b22d (`isiro_attn_final_12`); `ecop` has never run
+to its end.
 
 ## Targets and results
 
@@ -65,12 +68,12 @@ commit.
 | | | top placed, ideal clocks: -27.3 ps; after its tree -6.6 ps; at global route -46.3 ps after the step's repairs | `isiro_attn_place_20`, `isiro_attn_cts_20`, `isiro_attn_grt_20` |
 | | | top routed and swapped to SLVT, sign-off: -54.6 ps on 68 endpoints, `sp_valid` into `u_scheduler/unit_ptr[3]` (open); TT and FF met | `isiro_attn_final_20` |
 | | | RTL before a2884a5, routed and swapped: -49.1 ps on 55 endpoints (open); +117.7 ps at TT, +209.0 ps at FF | `isiro_attn_final_17` |
-| | | flat, both levels: -64.5 ps at SS on sign-off's worst path (open) | `make flat-timing` on `isiro_attn_final_17` |
+| | | flat, both levels: -80.1 ps at SS on sign-off's worst path (open) | `make flat-timing` on `isiro_attn_final_20` |
 | hold at FF, 8 ps | met | tile: +11.8 ps | `attn_tile_route_8` |
 | | | top: -19.6 ps at SS, -16.8 ps at TT, -22.1 ps at FF on 8, 15 and 60 endpoints, the worst into `u_stream_in` (open) | `isiro_attn_final_20` |
 | | | RTL before a2884a5: -19.3 ps at SS, -14.9 ps at FF (open) | `isiro_attn_final_17` |
 | | | top repaired and routed again: +4.3 ps at FF, +15.1 ps at SS | `isiro_attn_final_12` |
-| shift mode, 100 MHz | met | tile met; top setup met, hold as in functional mode (open); all 24 chains shift on run 17's routed databases (not yet run on run 20's) | `attn_tile_route_8`, `isiro_attn_final_20`, `make scan-sim` on `isiro_attn_final_17` |
+| shift mode, 100 MHz | met | tile met; top setup met, hold as in functional mode (open); all 24 chains shift on run 20's routed databases | `attn_tile_route_8`, `isiro_attn_final_20`, `make scan-sim` on both |
 | throughput, every tile busy | 16 query-key pairs per 8 cycles | 16.00 (`busy_pairs_per_8_cycles`), 19,600 cycles | top bench, `+test=workload` |
 | tile size | about 28,000 cells | 34,173 cells after synthesis (`BIAS_DEPTH` = 16) | `attn_tile_route_8` |
 | top size | about 17,000 cells | 127,090 cells without buffers and ties, against sign-off's limit of 51,000 (open) | `isiro_attn_final_20` |
@@ -79,7 +82,7 @@ commit.
 | coverage | 90% of lines and branches | tile 98.8% and 98.8%, top 100% and 100% | CI, `signoff --only coverage` |
 | starting utilization | 58% | tile 57.9%, column 57.6% | `attn_tile_synth_2`, `isiro_attn_synth_3` |
 | utilization after placement | | tile 66.0% routed; column 60.6% placed, 64.8% routed | `attn_tile_route_8`, `isiro_attn_place_20`, `isiro_attn_final_20` |
-| routing | clean | tile: 0 router and 0 DRC violations; top: 0 router violations and LVS clean, DRC not yet run (run 17: DRC clean, 0 violations on 388 windows) | `attn_tile_route_8`, `isiro_attn_final_20`, `isiro_attn_final_17` |
+| routing | clean | tile: 0 router and 0 DRC violations; top: 0 router violations, LVS clean, DRC clean on 388 windows, and 2 shorts of VSS strap pieces inside tile obstructions (open) | `attn_tile_route_9`, `isiro_attn_final_20` |
 | outline | strip of about 8:1 | 1,203.174 x 150.12 um, 8.01:1; die 180,620 um2, core 179,906 um2; tile 58.752 x 141.21 um | floorplan, unchanged since the freeze |
 | channels between tiles | at most 10 um | 1.728 um | floorplan |
 | routing layers | tile M1-M6, top M1-M7 | set in the flow, held by the floorplan check | floorplan |
@@ -178,35 +181,26 @@ begin empty. The tile runs at 6 threads and the top at 8 (`TILE_CORES`,
 
 ## Open
 
-- The top's sign-off on the RTL of a2884a5 (`isiro_attn_final_20`) has
-  no verdict: DRC and routing had not ended when the session closed, nor flat timing, the scan shift
-  simulation and the reset simulation after them
-  (`runs/make_signoff_7.rst`).
+- The top's sign-off on the RTL of a2884a5 fails (`isiro_attn_final_20`,
+  SIGNOFF FAIL): routing on two supply strap pieces inside tile
+  obstructions (the trim that removes them is in `top-eco` since 10ab094,
+  not yet run in a full build), and the items below.
+- `make signoff` from a clean checkout has not run to its end within one
+  working session: the top's flow to its SLVT swap takes about 4 h 30 min,
+  and its sign-off 1 h 45 min. The build folder under `/var/cache` has not
+  survived between sessions.
 - Port skew at SS in `isiro_attn_final_20`: 98 of 498 port registers more
   than 50 ps from the mean, the worst `u_stream_in/span[13]` at 63.4 ps.
+  The global route step's chains for them (run 22) cost setup and stay off.
 - Slew on 30 pins at SS in `isiro_attn_final_20` (379 ps against 320), the
   40 loads of one BUFx24 wire buffer in `u_stream_in`, which the global
   route step's estimate kept under the limit.
-- `make signoff` from a clean checkout has not run to its end. The top's
-  detailed routing alone takes 1 h 40 min to 2 h 20 min, and the whole
-  target longer than one working session on this machine, whose build
-  folder under `/var/cache` does not always survive between sessions.
-- The top's setup at SS: -54.6 ps on 68 endpoints in `isiro_attn_final_20`
-  (run 17: -49.1 ps on 55). Before the swap the worst path ran from the
-  input register behind `u_stream_in/u_in_gate`, clocked at 994.7 ps, into
-  a register behind `u_kv_stage/u_quarter_gate` at 866.6 ps. The global
-  route step names such gates, but its gate edits stay off. A patch of useful
-  skew and hold buffers on `isiro_attn_final_17` (`make top-eco-hold`, run 18) read
-  -7.7 ps in the flow's timing, but left the new cells' nets without wires,
-  and its rerun with a full global route (run 19) was cut off in detailed
-  routing (`runs/make_signoff_6.rst`).
+- The top's setup at SS: -54.6 ps on 68 endpoints in `isiro_attn_final_20`,
+  48 of them from `sp_valid` into port registers clocked early.
 - The top's hold: -19.6 ps at SS and -22.1 ps at FF on 8 to 60 endpoints,
-  the worst into `u_stream_in`'s registers behind its clock gates, which are
-  clocked late against the column after routing (run 17: -19.3 ps at SS,
-  on scan links whose gate was clocked 82.8 ps later than the global route
-  estimate said).
-- Flat timing on `isiro_attn_final_17`: setup -64.5 ps at SS, hold -14.9 ps
-  at FF. Not yet run on run 20.
+  the worst into `u_stream_in`'s registers.
+- Flat timing on `isiro_attn_final_20`: setup -80.1 ps at SS, hold -35.6 ps
+  at FF into a tile's `bcast_port`, which sign-off reads at -10.9 ps.
 - The top's size: 127,090 cells without buffers and ties in
   `isiro_attn_final_20`, against sign-off's limit of 51,000. The row
   finisher, which must finish one FP32 layer-normalized row every 8 cycles
