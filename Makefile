@@ -6,13 +6,11 @@ CELL_LEFS = $(LEF)/asap7_tech_1x_201209.lef $(LEF)/asap7sc7p5t_28_L_1x_220121a.l
             $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 TILE_RESULTS = build/attn_tile/results/asap7/attn_tile/base
 TOP_RESULTS = build/isiro_attn/results/asap7/isiro_attn/base
-# the top's final database: eco is the routed top after the SLVT swap in
-# place (top-eco), which needs no new routing. The repairs that the routed
-# repair (ecor) made with a second detailed routing of every net, which
-# has not yet ended within a working session, now run before the first: the band's top row is kept
-# free from placement on (global_place.tcl), and clock pin slew, slew and
-# hold are repaired on global-route parasitics (grt_balance.tcl).
-TOP_VARIANT ?= eco
+# the top's final database: ecoh, the routed top after its SLVT swap in
+# place (top-eco), patched on its routed parasitics (top-eco-hold): clock
+# delay buffers for early port registers and for registers short of setup,
+# slew and hold repair, a second detailed routing and a second SLVT swap.
+TOP_VARIANT ?= ecoh
 TOP_FINAL = build/isiro_attn/results/asap7/isiro_attn/$(TOP_VARIANT)
 
 # Each level runs at a fixed thread count, so that its runs repeat exactly.
@@ -157,15 +155,13 @@ top-cts:
 # The same step gives register clock pins over 80 ps at the slow corner a
 # buffer of their own (at most 64), repairs slew and capacitance, and opens
 # the band's top row for the filler cells.
-# Its delay chains for early port registers (GRT_PORT_EARLY) are off: in
-# run 22, at 30 ps, they put 77 registers behind 12 one-buffer chains,
-# and the step's setup after its repairs read -116.2 ps where run 20's had
-# read -46.3 ps, and its hold -3.3 ps on scan inputs of chained registers,
-# whose room the step counts at the D pin only. A BUFx4 shared by many
-# clock pins delays far more than the 24 ps that the step assumes.
+# Port registers clocked more than GRT_PORT_EARLY ps ahead of the mean
+# arrival get a clock buffer chain (grt_balance.tcl). The setup that the
+# step reads after the chains is far below that of the routed top: each
+# chain's BUFx4 is timed on the placement estimate of its shared net.
 TOP_GRT = POST_GLOBAL_ROUTE_TCL=flow/isiro_attn/grt_balance.tcl GRT_BALANCE=0 GRT_BALANCE_STEP=24 \
   GRT_BALANCE_MAX=4 GRT_REPAIR=1 GRT_SETUP_ITERATIONS=100 GRT_CLOCK_SLEW=80 GRT_CLOCK_SLEW_MAX=64 \
-  GRT_PORT_EARLY=0 GRT_PORT_OUT_KEPT=15 GRT_PORT_HOLD_KEPT=10
+  GRT_PORT_EARLY=30 GRT_PORT_OUT_KEPT=15 GRT_PORT_HOLD_KEPT=10
 
 top-route:
 	$(STAGE) top-route --after top-cts $(TOP_ROUTE_INPUTS) --outputs $(TOP_RESULTS)/5_route.odb -- \
@@ -289,25 +285,20 @@ top-eco-patch-run:
 	cp $(TOP_RESULTS)/6_final.sdc $(ECOP_RESULTS)/6_final.sdc
 	$(ECOP) do-6_report
 
-# useful skew and hold patch on the SLVT-swapped top, routed incrementally
-# The registers short of setup get clock delay buffers where the paths that
-# they launch leave room, and the hold repair follows at a margin of 3 ps
-# (flow/isiro_attn/skew.tcl, flow/isiro_attn/eco_route.tcl), as the variant
-# ecoh, from top-eco's database. Only the nets of new and moved cells lose
-# their wires (ECO_NEIGHBOURS=0): run 17's first hold patch also rerouted the
-# nets of the 14,694 cells beside its 179 new ones, and its detailed routing
-# passed 33 GB in the first iteration. Detailed routing runs in the same
-# session: incremental global routing keeps its guides in memory only, and
-# a session of its own (eco_droute.tcl) stopped with FLW-0832.
-# Run 18 took run 17's database through it (variant rc17h): the router
-# ended without violations after 2 h 2 min, but 199 signal nets, among them
-# all 119 nets of the new cells, had no wires, and sign-off found them
-# without parasitics. Detailed routing now ends with a check that every
-# signal net with two or more pins has wires (flow/isiro_attn/route_check.tcl),
-# which stops the stage on such a database. Incremental global routing in a
-# session loaded from a routed database routed nothing there, so the target
-# routes the whole block globally (ECO_GLOBAL_ROUTE=full). It is not part of
-# make signoff's chain until a run of it passes sign-off.
+# patch of the SLVT-swapped top on its routed parasitics, as the variant
+# ecoh (flow/isiro_attn/eco.tcl with skew.tcl and eco_route.tcl): port
+# registers more than ECO_SKEW_PORT_EARLY ps ahead of the mean arrival and
+# registers short of setup get clock delay buffers, slew and capacitance are
+# repaired and nets within ECO_SPLIT_MARGIN ps of the slew limit split, and
+# hold is repaired at a margin of HOLD_SLACK_MARGIN ps. Only the nets of new
+# and moved cells lose their wires (ECO_NEIGHBOURS=0). The whole block is
+# routed globally again (ECO_GLOBAL_ROUTE=full), since incremental global
+# routing in a session loaded from a routed database routes nothing, and
+# detailed routing runs in a session of its own (ECO_ROUTE_APART=1,
+# eco_droute.tcl), which ends with a check that every signal net with two
+# or more pins has wires (route_check.tcl). The supply strap trim follows,
+# then a second SLVT swap on the new routing's extraction, which keeps the
+# wires.
 ECOH_RESULTS = build/isiro_attn/results/asap7/isiro_attn/ecoh
 ECOH = $(TOP) FLOW_VARIANT=ecoh ECO_VT_SWAP=0 ECO_SKEW=1 ECO_SKEW_OWN_LOOPS=1 ECO_SKEW_PORT_EARLY=40 ECO_SLEW_REPAIR=1 \
   ECO_SPLIT_MARGIN=20 ECO_SPLIT_GROUP=6 ECO_SETUP_ITERATIONS=0 ECO_HOLD_REPAIR=1 HOLD_SLACK_MARGIN=3 \
@@ -329,6 +320,10 @@ top-eco-hold-route:
 	$(ECOH) run RUN_SCRIPT=flow/isiro_attn/eco_droute.tcl RUN_LOG_NAME_STEM=6_0_droute
 	$(ECOH) run RUN_SCRIPT=flow/isiro_attn/eco_trim.tcl RUN_LOG_NAME_STEM=6_0_trim
 	cp $(TOP_RESULTS)/6_final.sdc $(ECOH_RESULTS)/6_final.sdc
+	$(ECOH) do-6_report
+	cp $(ECOH_RESULTS)/6_final.odb $(ECOH_RESULTS)/eco_start.odb
+	cp $(ECOH_RESULTS)/6_final.spef $(ECOH_RESULTS)/eco_start.spef
+	$(ECOH) ECO_VT_SWAP=1 ECO_SKEW=0 ECO_SLEW_REPAIR=0 ECO_HOLD_REPAIR=0 run RUN_SCRIPT=flow/isiro_attn/eco.tcl RUN_LOG_NAME_STEM=6_0_swap
 	$(ECOH) do-6_report
 
 # the routed tile's master on a finished top whose tree step only added the
