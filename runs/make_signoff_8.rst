@@ -54,9 +54,52 @@ through the chains were not traced: detailed routing had started on this
 database at about 11:45, and with the router at 44 GB no second session
 could load the top beside it.
 
-Detailed routing was stopped at 14:33 (it was in its first optimization
-iteration at 12:20, with 64,332 violations at 10%), since the
-database it routed was already 70 ps short of run 20's at global route, and
-neither it nor a sign-off could end within the working session.
-d802747 turns the chains off (``GRT_PORT_EARLY`` = 0), so ``make
-signoff`` is run 20's flow again, with the strap trim after the swap.
+Detailed routing was not stopped. It ended at 13:24 without violations
+(1 h 43 min at 8 threads, peak 46.9 GB), and the run went on through the
+finish, the SLVT swap with the strap trim (``top-eco``), the GDS and the
+views. Its routed extraction read far worse than the global route step
+before the swap, and the swap recovered it (``6_0_eco.log``):
+
+.. code-block:: text
+
+   worst slack max -257.2
+   worst slack min -35.5
+   [INFO FLW-0780] vt: round 7, 103 endpoints under 15 ps, 1 cells to SLVT, 65 kept for hold, 0 back; setup -56.1 ps, hold -35.5 ps
+   [INFO FLW-0781] vt: 2010 cells swapped to SLVT for setup
+   [INFO FLW-0873] strap trim: 6 supply shapes removed from the tiles' obstructions
+
+The top's ``signoff run`` started at about 13:59 and was stopped at 14:33,
+after 2,005 s, while the routing check's rule item was still running. The
+items it had finished (``isiro_attn_final_22``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run 22 (chains at global route)
+     - run 20 (no chains)
+   * - setup at SS
+     - -56.2 ps, 60 endpoints, 0.83 ns in all
+     - -54.6 ps, 68 endpoints, 1.37 ns in all
+   * - hold at SS / TT / FF
+     - -19.7 / -14.3 / -20.4 ps on 5 / 14 / 60 endpoints
+     - -19.6 / -16.8 / -22.1 ps on 8 / 15 / 60
+   * - slew at SS
+     - 31 pins, worst 370 ps at ``wire4283/A``
+     - 30 pins, worst 379 ps
+   * - port skew at SS
+     - 62.6 ps, 26 of 498 port registers over, worst ``u_stream_in/k[0]``
+     - 63.4 ps, 98 over
+
+Lock, placement, design, structure, bench (16 of 16), crossings, equiv,
+coverage, grid, macros, gatesim (24 of 24), parasitics, corners, power,
+LVS, rtl, IR drop, exceptions, constrained and sdc passed; size and
+mutants failed as in run 20. Four of the routing check's five items had
+passed when it was stopped. DRC did not run.
+
+The chains therefore cost nothing at sign-off against run 20, and cut the
+port registers over the skew limit from 98 to 26; the global route step's
+-116.2 ps was not borne out. Commit d802747, which turned them off, was
+made on the step's figure alone before the routed database was read, and
+2ef6bb3 turns them on again. Run 22's routed top is the starting point of
+run 23.

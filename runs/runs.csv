@@ -80,4 +80,6 @@ isiro_attn_final_20,isiro_attn,SLVT swap of isiro_attn_route_20 and sign-off (ru
 isiro_attn_eco_21,isiro_attn,skew and port chains (108 registers; 31 setup buffers); slew (108 buffers) and hold repair (133 buffers) on isiro_attn_final_20 as variant ecoh (run 21; flow timing after the edits on the routed parasitics; detailed routing cut off in its second iteration when the machine was shut down),-16.7,-64.1,3.0,,,
 attn_tile_route_9,attn_tile,GDS by make signoff from a clean checkout of 06c63de (run 22; SIGNOFF PASS; run 20's figures to the digit),10.8,0.0,11.8,0,0,5416.3
 isiro_attn_place_22,isiro_attn,placement on the placed tile's views (run 22; as run 20),-27.3,-893.3,-0.6,0,,
-isiro_attn_grt_22,isiro_attn,global route step with port register chains (run 22; GRT_PORT_EARLY=30; 77 registers behind 12 BUFx4; after its repairs and the chains; detailed routing stopped),-116.2,-1178.3,-3.3,0,,
+isiro_attn_grt_22,isiro_attn,global route step with port register chains (run 22; GRT_PORT_EARLY=30; 77 registers behind 12 BUFx4; after its repairs and the chains),-116.2,-1178.3,-3.3,0,,
+isiro_attn_route_22,isiro_attn,detailed routing of isiro_attn_grt_22 (run 22; 0 violations; 1 h 43 min; flow timing on the routed extraction before the SLVT swap),-257.2,,-35.5,0,0,
+isiro_attn_final_22,isiro_attn,SLVT swap and strap trim of isiro_attn_route_22 and sign-off (run 22; sign-off stopped after 2005 s in the routing check; DRC not run; slew failed on 31 pins and port skew at SS on 26 registers),-56.2,-827.1,-20.4,0,,

@@ -3,9 +3,12 @@
 # in a session of its own; $block is the loaded block.
 # detailed routing, again after each pin without access
 # On a routed database the router can stop with DRT-1231 on a pin of a net
-# that the edits did not touch, in run 9's trial after 5 minutes with one
-# net rerouted. That net's wires are removed as well, it is routed again
-# globally, and the router runs again.
+# that the edits did not touch. That net's wires are removed as well and the
+# router runs again on the guides that it already has. Global routing is not
+# run again here, since in a session loaded from the database it gives every
+# net new guides, and the second router run then rerouted the whole top
+# (69,807 violations after its first pass, against 3,572) and ran out of
+# memory.
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -24,18 +27,9 @@ while {1} {
   }
   regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
   set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-  global_route -start_incremental
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  set iterm [lindex [$net getITerms] 0]
-  set inst [$iterm getInst]
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $iterm disconnect
-  $iterm connect $net
-  $inst setDoNotTouch $held
-  global_route -end_incremental -allow_congestion
   incr retries
   utl::info FLW 794 "eco: wires of [$net getName] removed for the access of $pin_name, retry $retries"
 }
