@@ -82,4 +82,5 @@ attn_tile_route_9,attn_tile,GDS by make signoff from a clean checkout of 06c63de
 isiro_attn_place_22,isiro_attn,placement on the placed tile's views (run 22; as run 20),-27.3,-893.3,-0.6,0,,
 isiro_attn_grt_22,isiro_attn,global route step with port register chains (run 22; GRT_PORT_EARLY=30; 77 registers behind 12 BUFx4; after its repairs and the chains),-116.2,-1178.3,-3.3,0,,
 isiro_attn_route_22,isiro_attn,detailed routing of isiro_attn_grt_22 (run 22; 0 violations; 1 h 43 min; flow timing on the routed extraction before the SLVT swap),-257.2,,-35.5,0,0,
-isiro_attn_final_22,isiro_attn,SLVT swap and strap trim of isiro_attn_route_22 and sign-off (run 22; sign-off stopped after 2005 s in the routing check; DRC not run; slew failed on 31 pins and port skew at SS on 26 registers),-56.2,-827.1,-20.4,0,,
+isiro_attn_final_22,isiro_attn,SLVT swap and strap trim of isiro_attn_route_22 (run 22) and full sign-off (run 23; SIGNOFF FAIL with 24 passed; no short; DRC clean on 388 windows; slew failed on 31 pins and port skew at SS on 26 registers),-56.2,-827.1,-20.4,0,0,
+isiro_attn_ecoh_23,isiro_attn,skew (44 port registers; 67 registers for setup) slew (106 buffers; 2 nets split) and hold repair (148 buffers) on isiro_attn_final_22 as variant ecoh; detailed routing again; second SLVT swap (run 23; sign-off's slack clocks and electrical only; hold and slew met; port skew 1 register over; detailed routing left 3572 violations),-16.5,-79.3,0.2,0,3572,

@@ -28,32 +28,32 @@ enable that a core reset no longer clears, is in the tile.
   `runs/make_signoff_8.rst`), and `signoff run` gave SIGNOFF PASS on both
   (`attn_tile_route_8`, `attn_tile_route_9`) with the same figures: setup
   +10.8 ps at SS, hold +11.8 ps, 10.56 mW.
-- The top `isiro_attn` is **not signed off**. Its best database of this
-  RTL is `isiro_attn_final_20` (run 20: placed, given its tree, routed
-  without violations and swapped to SLVT in place). Its `signoff run` ran
-  to its end: SIGNOFF FAIL, 23 checks passed, among them DRC (0 violations
-  on 388 windows), LVS, IR drop (1.31% VDD, 1.85% VSS), the gate-level
-  bench and power. Routing failed on two VSS strap pieces inside tile
-  obstructions, and the record on figures that `runs/signoff.csv` now
-  holds. Open: setup at SS (-54.6 ps on 68 endpoints), hold (-19.6 ps at
-  SS, -16.8 ps at TT, -22.1 ps at FF), port skew at SS (63.4 ps), slew on
-  30 pins, the size and the mutants. The scan shift and reset simulations
-  passed on it; flat timing failed (-80.1 ps, -35.6 ps). Its database did
-  not survive its machine.
-- Run 21 patched that database (`make top-eco-hold`, variant `ecoh`,
-  commits ae50ddd and 964f7b3) to -16.7 ps of setup and +3.0 ps of hold in
-  the flow's timing, but the machine was shut down in its detailed routing
-  (`runs/isiro_attn_route_8.rst`). Run 22 tried delay chains for early port
-  registers in the global route step; they cost 70 ps of setup there
-  (-116.2 ps against run 20's -46.3 ps), so detailed routing was stopped
-  and d802747 turns them off. The strap trim now runs after the SLVT swap
-  (`top-eco`, 10ab094); no routed top has been built with it yet.
+- The top `isiro_attn` is **not signed off**. Its judged database is
+  `isiro_attn_final_22`: built by run 22 (`runs/make_signoff_8.rst`) from
+  10ab094, whose top stages have the same inputs as this checkout's, then
+  placed, given its tree, routed without violations, swapped to SLVT in
+  place and cleared of supply strap pieces inside tile obstructions
+  (`top-eco`). Its `signoff run` (run 23) fails on setup at SS (-56.2 ps on
+  60 endpoints), hold at every corner (-20.4 ps at FF on 60 endpoints),
+  slew on 31 pins, port skew at SS (62.6 ps), the size and the mutants;
+  24 checks pass, among them routing (no short: the strap trim removed six
+  supply shapes from the tiles' obstructions), DRC (0 violations on 388
+  windows), LVS, IR drop (1.32% VDD, 1.88% VSS), the gate-level bench and
+  power (192.39 mW). Routing reads as failed there only on the stale
+  pending row of the shorts, which this commit removes.
+- The patch `ecoh` (`make top-eco-hold`, `runs/isiro_attn_route_9.rst`) on
+  that database meets hold at every corner and slew on every pin, and reads
+  -16.5 ps of setup at SS on 8 endpoints, at sign-off's own extraction
+  (`isiro_attn_ecoh_23`, `signoff run --only slack,clocks,electrical`).
+  Its detailed routing, however, ended with 3,572 violations (shorts and
+  spacing, on new and old nets), which its 60 later iterations did not
+  lower, so it is not part of `make signoff` and is not the judged
+  database.
 
 The ECO targets `top-eco-edit`, `top-eco-route` (variant `ecor`),
 `top-eco-patch` (`ecop`) and `top-eco-hold` (`ecoh`) are not part of `make
-signoff` or CI. `ecoh` last ran at 964f7b3 (run 21, cut off in detailed
-routing), `ecor` at 3a5b22d (`isiro_attn_final_12`); `ecop` has never run
-to its end.
+signoff` or CI. `ecoh` last ran at e43298d (run 23), `ecor` at 3a5b22d
+(`isiro_attn_final_12`); `ecop` has never run to its end.
 
 ## Targets and results
 
@@ -66,29 +66,31 @@ commit.
 | --- | --- | --- | --- |
 | core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | tile: +10.8 ps | `attn_tile_route_8` (run 20) |
 | | | top placed, ideal clocks: -27.3 ps; after its tree -6.6 ps; at global route -46.3 ps after the step's repairs | `isiro_attn_place_20`, `isiro_attn_cts_20`, `isiro_attn_grt_20` |
-| | | top routed and swapped to SLVT, sign-off: -54.6 ps on 68 endpoints, `sp_valid` into `u_scheduler/unit_ptr[3]` (open); TT and FF met | `isiro_attn_final_20` |
+| | | top routed and swapped to SLVT, sign-off: -56.2 ps on 60 endpoints, `sp_valid` into `u_scheduler/unit_ptr[3]` (open); TT and FF met | `isiro_attn_final_22` |
+| | | that top patched (`ecoh`), sign-off's timing: -16.5 ps on 8 endpoints, into `u_row_finisher/u_merge_sum/near_step[191]` (open; its routing has 3,572 violations) | `isiro_attn_ecoh_23` |
 | | | RTL before a2884a5, routed and swapped: -49.1 ps on 55 endpoints (open); +117.7 ps at TT, +209.0 ps at FF | `isiro_attn_final_17` |
-| | | flat, both levels: -80.1 ps at SS on sign-off's worst path (open) | `make flat-timing` on `isiro_attn_final_20` |
+| | | flat, both levels: -80.5 ps at SS on sign-off's worst path (open) | `make flat-timing` on `isiro_attn_final_22` |
 | hold at FF, 8 ps | met | tile: +11.8 ps | `attn_tile_route_8` |
-| | | top: -19.6 ps at SS, -16.8 ps at TT, -22.1 ps at FF on 8, 15 and 60 endpoints, the worst into `u_stream_in` (open) | `isiro_attn_final_20` |
+| | | top: -19.7 ps at SS, -14.3 ps at TT, -20.4 ps at FF on 5, 14 and 60 endpoints, the worst into `u_stream_in` (open) | `isiro_attn_final_22` |
+| | | that top patched (`ecoh`): met at SS, TT and FF | `isiro_attn_ecoh_23` |
 | | | RTL before a2884a5: -19.3 ps at SS, -14.9 ps at FF (open) | `isiro_attn_final_17` |
 | | | top repaired and routed again: +4.3 ps at FF, +15.1 ps at SS | `isiro_attn_final_12` |
-| shift mode, 100 MHz | met | tile met; top setup met, hold as in functional mode (open); all 24 chains shift on run 20's routed databases | `attn_tile_route_8`, `isiro_attn_final_20`, `make scan-sim` on both |
+| shift mode, 100 MHz | met | tile met; top setup met, hold as in functional mode (open); SCAN_PLACEHOLDER | `attn_tile_route_9`, `isiro_attn_final_22`, `make scan-sim` on both |
 | throughput, every tile busy | 16 query-key pairs per 8 cycles | 16.00 (`busy_pairs_per_8_cycles`), 19,600 cycles | top bench, `+test=workload` |
 | tile size | about 28,000 cells | 34,173 cells after synthesis (`BIAS_DEPTH` = 16) | `attn_tile_route_8` |
-| top size | about 17,000 cells | 127,090 cells without buffers and ties, against sign-off's limit of 51,000 (open) | `isiro_attn_final_20` |
+| top size | about 17,000 cells | 127,090 cells without buffers and ties, against sign-off's limit of 51,000 (open) | `isiro_attn_final_22` |
 | SLVT share | at most 25% per level | tile 1.5% routed; top 2.8% placed, 6.1% after the repairs and the swap | `attn_tile_route_8`, `isiro_attn_place_20`, `isiro_attn_final_20` |
 | mutants caught | 26 of 30, 14 of 20 in control | tile 28 of 30 and 17 of 20; top 25 of 30 (open) and 14 of 20 | CI, `signoff --only mutants` |
 | coverage | 90% of lines and branches | tile 98.8% and 98.8%, top 100% and 100% | CI, `signoff --only coverage` |
 | starting utilization | 58% | tile 57.9%, column 57.6% | `attn_tile_synth_2`, `isiro_attn_synth_3` |
 | utilization after placement | | tile 66.0% routed; column 60.6% placed, 64.8% routed | `attn_tile_route_8`, `isiro_attn_place_20`, `isiro_attn_final_20` |
-| routing | clean | tile: 0 router and 0 DRC violations; top: 0 router violations, LVS clean, DRC clean on 388 windows, and 2 shorts of VSS strap pieces inside tile obstructions (open) | `attn_tile_route_9`, `isiro_attn_final_20` |
+| routing | clean | tile: 0 router and 0 DRC violations; top: 0 router violations, no short, LVS clean, DRC clean on 388 windows; patched (`ecoh`): 3,572 router violations (open) | `attn_tile_route_9`, `isiro_attn_final_22` |
 | outline | strip of about 8:1 | 1,203.174 x 150.12 um, 8.01:1; die 180,620 um2, core 179,906 um2; tile 58.752 x 141.21 um | floorplan, unchanged since the freeze |
 | channels between tiles | at most 10 um | 1.728 um | floorplan |
 | routing layers | tile M1-M6, top M1-M7 | set in the flow, held by the floorplan check | floorplan |
-| static IR drop | 3% in all (tile 1.0%, top 2.0%) | tile 0.21% from its pins; top 1.31% on VDD and 1.85% on VSS, from 56 bumps a supply in four rows (`doc/integration.rst`); the top's figure holds only for a package or chip grid that feeds the strip at those points | `attn_tile_route_8`, `isiro_attn_final_20` |
-| power | | tile 10.56 mW at TT on its workload; top 192.13 mW | `attn_tile_route_8`, `isiro_attn_final_13` |
-| port skew | registers at ports within 50 ps of the mean clock arrival | 63.4 ps at SS, 98 of 498 port registers over, the worst `u_stream_in/span[13]` (open); run 17 met it | `isiro_attn_final_20`, `isiro_attn_final_17` |
+| static IR drop | 3% in all (tile 1.0%, top 2.0%) | tile 0.21% from its pins; top 1.32% on VDD and 1.88% on VSS, from 56 bumps a supply in four rows (`doc/integration.rst`); the top's figure holds only for a package or chip grid that feeds the strip at those points | `attn_tile_route_8`, `isiro_attn_final_22` |
+| power | | tile 10.56 mW at TT on its workload; top 192.39 mW | `attn_tile_route_8`, `isiro_attn_final_22` |
+| port skew | registers at ports within 50 ps of the mean clock arrival | 62.6 ps at SS, 26 of 498 port registers over, the worst `u_stream_in/k[0]` (open); patched (`ecoh`): 55.7 ps, 1 register over | `isiro_attn_final_22`, `isiro_attn_ecoh_23` |
 
 ## Building and testing
 
@@ -181,33 +183,35 @@ begin empty. The tile runs at 6 threads and the top at 8 (`TILE_CORES`,
 
 ## Open
 
-- The top's sign-off on the RTL of a2884a5 fails (`isiro_attn_final_20`,
-  SIGNOFF FAIL): routing on two supply strap pieces inside tile
-  obstructions (the trim that removes them is in `top-eco` since 10ab094,
-  not yet run in a full build), and the items below.
+- The top's sign-off fails on `isiro_attn_final_22` (SIGNOFF FAIL):
+  setup, hold, slew, port skew, size and mutants, below.
+- Setup at SS: -56.2 ps on 60 endpoints, most of them from `sp_valid` into
+  port registers clocked early. The patch `ecoh` brings it to -16.5 ps on 8.
+- Hold: -19.7 ps at SS, -14.3 ps at TT and -20.4 ps at FF, on functional D
+  pins behind `u_stream_in`'s late clock gates (`u_stream_in/step[2]` into
+  `in_step[2]`) and on scan links. `ecoh` meets it at every corner.
+- Slew on 31 pins at SS (370 ps against 320 at `wire4283/A`), among them
+  the loads of the wire buffer `u_stream_in/wire2967`, which the global
+  route step's estimate kept under the limit. `ecoh` meets it.
+- Port skew at SS: OPEN_62.6 ps at SS, 26 of 498 port registers over, the worst `u_stream_in/k[0]` (open); patched (`ecoh`): 55.7 ps, 1 register over
+- The patch `ecoh` is not a usable layout: its detailed routing ends with
+  3,572 violations that the router did not lower after its fifth
+  iteration. Its first routing pass also stopped once on DRT-1231 (a scan
+  enable pin without access point), and at 8 threads it needs about 45 GB,
+  the machine's limit.
+- Flat timing on `isiro_attn_final_22`: setup -80.5 ps at SS on the path that
+  sign-off reads at -56.2 ps, and hold -34.6 ps at FF inside a tile's
+  `bcast_port`, which sign-off times on the tile's Liberty view.
 - `make signoff` from a clean checkout has not run to its end within one
   working session: the top's flow to its SLVT swap takes about 4 h 30 min,
-  and its sign-off 1 h 45 min. The build folder under `/var/cache` has not
-  survived between sessions.
-- Port skew at SS in `isiro_attn_final_20`: 98 of 498 port registers more
-  than 50 ps from the mean, the worst `u_stream_in/span[13]` at 63.4 ps.
-  The global route step's chains for them (run 22) cost setup and stay off.
-- Slew on 30 pins at SS in `isiro_attn_final_20` (379 ps against 320), the
-  40 loads of one BUFx24 wire buffer in `u_stream_in`, which the global
-  route step's estimate kept under the limit.
-- The top's setup at SS: -54.6 ps on 68 endpoints in `isiro_attn_final_20`,
-  48 of them from `sp_valid` into port registers clocked early.
-- The top's hold: -19.6 ps at SS and -22.1 ps at FF on 8 to 60 endpoints,
-  the worst into `u_stream_in`'s registers.
-- Flat timing on `isiro_attn_final_20`: setup -80.1 ps at SS, hold -35.6 ps
-  at FF into a tile's `bcast_port`, which sign-off reads at -10.9 ps.
-- The top's size: 127,090 cells without buffers and ties in
-  `isiro_attn_final_20`, against sign-off's limit of 51,000. The row
-  finisher, which must finish one FP32 layer-normalized row every 8 cycles
-  to keep the tiles busy, takes about 96,000 of them.
-- The top's mutants: 25 of 30 caught against 26. The five survivors change
-  no port, and the check's proof that would set them aside reports the
-  design too large (`signoff/pending`, a fault of the tool).
-- The top's LEF and Liberty views were written from `isiro_attn_final_20`
-  by `make top-abstract` (509 pins a view), and no integration check has
-  read them yet.
+  and its sign-off 1 h 45 min.
+- The top's size: 127,090 cells without buffers and ties, against
+  sign-off's limit of 51,000. The row finisher, which must finish one FP32
+  layer-normalized row every 8 cycles to keep the tiles busy, takes about
+  96,000 of them.
+- The top's mutants: 25 of 30 caught against 26 (CI on 2ef6bb3). The five
+  survivors change no port, and the check's proof that would set them
+  aside reports the design too large (`signoff/pending`, a fault of the
+  tool).
+- The top's LEF and Liberty views of `isiro_attn_final_22` were written by
+  `make top-abstract` (run 22), and no integration check has read them.
