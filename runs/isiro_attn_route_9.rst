@@ -150,7 +150,8 @@ cut-off run of ``runs/make_signoff_8.rst``.
 ``make flat-timing`` on the same databases: setup -80.5 ps at SS (``sp_valid``
 into ``u_scheduler/unit_ptr[3]``), hold -34.6 ps at FF
 (``u_bcast_drive/query_data[31]`` into ``u_tile_7/u_bcast_port``), shift
-setup +121.6 ps.
+setup +121.6 ps, shift hold -34.6 ps (FAIL). ``make check-floorplan`` and
+``make scan-sim`` (all 24 chains shift) pass on them.
 
 What failed or went unchecked
 -----------------------------

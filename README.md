@@ -75,15 +75,15 @@ commit.
 | | | that top patched (`ecoh`): met at SS, TT and FF | `isiro_attn_ecoh_23` |
 | | | RTL before a2884a5: -19.3 ps at SS, -14.9 ps at FF (open) | `isiro_attn_final_17` |
 | | | top repaired and routed again: +4.3 ps at FF, +15.1 ps at SS | `isiro_attn_final_12` |
-| shift mode, 100 MHz | met | tile met; top setup met, hold as in functional mode (open); SCAN_PLACEHOLDER | `attn_tile_route_9`, `isiro_attn_final_22`, `make scan-sim` on both |
+| shift mode, 100 MHz | met | tile met; top setup met, hold as in functional mode (open); all 24 chains shift on the routed databases | `attn_tile_route_9`, `isiro_attn_final_22`, `make scan-sim` on both |
 | throughput, every tile busy | 16 query-key pairs per 8 cycles | 16.00 (`busy_pairs_per_8_cycles`), 19,600 cycles | top bench, `+test=workload` |
 | tile size | about 28,000 cells | 34,173 cells after synthesis (`BIAS_DEPTH` = 16) | `attn_tile_route_8` |
 | top size | about 17,000 cells | 127,090 cells without buffers and ties, against sign-off's limit of 51,000 (open) | `isiro_attn_final_22` |
-| SLVT share | at most 25% per level | tile 1.5% routed; top 2.8% placed, 6.1% after the repairs and the swap | `attn_tile_route_8`, `isiro_attn_place_20`, `isiro_attn_final_20` |
+| SLVT share | at most 25% per level | tile 1.5% routed; top 2.8% placed, 6.1% after the repairs and the swap (9,193 of 150,898 cells) | `attn_tile_route_9`, `isiro_attn_place_22`, `isiro_attn_final_22` |
 | mutants caught | 26 of 30, 14 of 20 in control | tile 28 of 30 and 17 of 20; top 25 of 30 (open) and 14 of 20 | CI, `signoff --only mutants` |
 | coverage | 90% of lines and branches | tile 98.8% and 98.8%, top 100% and 100% | CI, `signoff --only coverage` |
 | starting utilization | 58% | tile 57.9%, column 57.6% | `attn_tile_synth_2`, `isiro_attn_synth_3` |
-| utilization after placement | | tile 66.0% routed; column 60.6% placed, 64.8% routed | `attn_tile_route_8`, `isiro_attn_place_20`, `isiro_attn_final_20` |
+| utilization after placement | | tile 66.0% routed; column 60.6% placed, 64.8% routed | `attn_tile_route_9`, `isiro_attn_place_22`, `isiro_attn_final_22` |
 | routing | clean | tile: 0 router and 0 DRC violations; top: 0 router violations, no short, LVS clean, DRC clean on 388 windows; patched (`ecoh`): 3,572 router violations (open) | `attn_tile_route_9`, `isiro_attn_final_22` |
 | outline | strip of about 8:1 | 1,203.174 x 150.12 um, 8.01:1; die 180,620 um2, core 179,906 um2; tile 58.752 x 141.21 um | floorplan, unchanged since the freeze |
 | channels between tiles | at most 10 um | 1.728 um | floorplan |
