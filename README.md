@@ -39,8 +39,8 @@ enable that a core reset no longer clears, is in the tile.
   24 checks pass, among them routing (no short: the strap trim removed six
   supply shapes from the tiles' obstructions), DRC (0 violations on 388
   windows), LVS, IR drop (1.32% VDD, 1.88% VSS), the gate-level bench and
-  power (192.39 mW). Routing reads as failed there only on the stale
-  pending row of the shorts, which this commit removes.
+  power (192.39 mW). Routing read as failed there only on the pending row
+  of the shorts, which signoff/pending no longer holds.
 - The patch `ecoh` (`make top-eco-hold`, `runs/isiro_attn_route_9.rst`) on
   that database meets hold at every corner and slew on every pin, and reads
   -16.5 ps of setup at SS on 8 endpoints, at sign-off's own extraction
