@@ -290,19 +290,22 @@ top-eco-patch-run:
 # registers more than ECO_SKEW_PORT_EARLY ps ahead of the mean arrival and
 # registers short of setup get clock delay buffers, slew and capacitance are
 # repaired and nets within ECO_SPLIT_MARGIN ps of the slew limit split, and
-# hold is repaired at a margin of HOLD_SLACK_MARGIN ps. Only the nets of new
-# and moved cells lose their wires (ECO_NEIGHBOURS=0). The whole block is
-# routed globally again (ECO_GLOBAL_ROUTE=full), since incremental global
-# routing in a session loaded from a routed database routes nothing, and
-# detailed routing runs in a session of its own (ECO_ROUTE_APART=1,
-# eco_droute.tcl), which ends with a check that every signal net with two
-# or more pins has wires (route_check.tcl). The supply strap trim follows,
-# then a second SLVT swap on the new routing's extraction, which keeps the
-# wires.
+# hold is repaired at a margin of HOLD_SLACK_MARGIN ps. Every signal net then
+# loses its wires and the top is routed again, globally and in detail, as in
+# the flow's own route stages (ECO_REROUTE_ALL=1; detailed routing in a
+# session of its own, ECO_ROUTE_APART=1, eco_droute.tcl), which ends with a
+# check that every signal net with two or more pins has wires
+# (route_check.tcl); detailed routing that kept the wires of the nets that
+# the edits left alone, beside new guides for every net, did not converge.
+# The hold margin of 8 ps covers the change of parasitics that the new
+# routing brings. Port registers stay within ECO_SKEW_PORT_LIMIT=35 ps of
+# the mean arrival of the flow's 579 port registers, since sign-off judges
+# them against the mean of its own 498. The supply strap trim follows, then
+# a second SLVT swap on the new routing's extraction, which keeps the wires.
 ECOH_RESULTS = build/isiro_attn/results/asap7/isiro_attn/ecoh
-ECOH = $(TOP) FLOW_VARIANT=ecoh ECO_VT_SWAP=0 ECO_SKEW=1 ECO_SKEW_OWN_LOOPS=1 ECO_SKEW_PORT_EARLY=40 ECO_SLEW_REPAIR=1 \
-  ECO_SPLIT_MARGIN=20 ECO_SPLIT_GROUP=6 ECO_SETUP_ITERATIONS=0 ECO_HOLD_REPAIR=1 HOLD_SLACK_MARGIN=3 \
-  ECO_REROUTE_ALL=0 ECO_NEIGHBOURS=0 ECO_GLOBAL_ROUTE=full ECO_ROUTE_APART=1
+ECOH = $(TOP) FLOW_VARIANT=ecoh ECO_VT_SWAP=0 ECO_SKEW=1 ECO_SKEW_OWN_LOOPS=1 ECO_SKEW_PORT_EARLY=40 ECO_SKEW_PORT_LIMIT=35 \
+  ECO_SLEW_REPAIR=1 ECO_SPLIT_MARGIN=20 ECO_SPLIT_GROUP=6 ECO_SETUP_ITERATIONS=0 ECO_HOLD_REPAIR=1 HOLD_SLACK_MARGIN=8 \
+  ECO_REROUTE_ALL=1 ECO_ROUTE_APART=1
 
 top-eco-hold:
 	$(STAGE) top-eco-hold --after top-eco $(ECOR_INPUTS) --key '$(ECOH)' \
