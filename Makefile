@@ -6,11 +6,9 @@ CELL_LEFS = $(LEF)/asap7_tech_1x_201209.lef $(LEF)/asap7sc7p5t_28_L_1x_220121a.l
             $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 TILE_RESULTS = build/attn_tile/results/asap7/attn_tile/base
 TOP_RESULTS = build/isiro_attn/results/asap7/isiro_attn/base
-# the top's final database: eco, the routed top after its SLVT swap in
-# place (top-eco). The patch on its routed parasitics (ecoh, top-eco-hold)
-# is not part of make signoff while its detailed routing does not end
-# within the machine's memory.
-TOP_VARIANT ?= eco
+# the top's final database: ecoh, the patch on the routed and SLVT-swapped
+# top (top-eco, then top-eco-hold), routed again in full
+TOP_VARIANT ?= ecoh
 TOP_FINAL = build/isiro_attn/results/asap7/isiro_attn/$(TOP_VARIANT)
 
 # Each level runs at a fixed thread count, so that its runs repeat exactly.
