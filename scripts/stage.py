@@ -52,6 +52,15 @@ def digest(args):
     return sha.hexdigest()
 
 
+def dry_run():
+    """True under make -n, whose flags reach this script in MAKEFLAGS."""
+    # GNU make puts its one-letter flags first, as one word without a dash
+    flags = os.environ.get("MAKEFLAGS", "").split()
+    if not flags or flags[0].startswith("-") or "=" in flags[0]:
+        return False
+    return "n" in flags[0]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("name")
@@ -70,6 +79,14 @@ def main():
 
     stamp = os.path.join(STAMPS, args.name)
     current = digest(args)
+
+    # make -n runs a recipe line that names $(MAKE), so this script runs
+    # under a dry run too; it then reports and leaves the stamp alone, since
+    # the command that it calls builds nothing
+    if dry_run():
+        state = "up to date" if os.path.isfile(stamp) and open(stamp).read().strip() == current else "would run"
+        print(f"stage: {args.name} {state} ({current[:12]}), dry run", flush=True)
+        return 0
     outputs_present = all(os.path.exists(path) for path in args.outputs)
     if os.path.isfile(stamp) and outputs_present:
         with open(stamp) as handle:
