@@ -462,11 +462,12 @@ scan-sim:
 # both levels from a clean checkout to GDS and their LEF and Liberty views,
 # then sign-off and the project's own checks; every check runs, and the
 # target fails if any of them failed
-# The tile's sign-off runs beside the top's flow, and only the top's
-# database stages that the final variant needs are run.
+# The tile's sign-off runs beside the top's flow and sign-off, at 5 jobs
+# beside the top's 10, and only the top's database stages that the final
+# variant needs are run. Flat timing reads both levels' sign-off extraction.
 .PHONY: signoff
 
-TILE_SIGNOFF_JOBS ?= 6
+TILE_SIGNOFF_JOBS ?= 5
 TOP_STAGES = top-cts top-route top-finish \
   $(if $(filter eco ecor ecop ecoh,$(TOP_VARIANT)),top-eco) $(if $(filter ecor ecop,$(TOP_VARIANT)),top-eco-edit top-eco-route) \
   $(if $(filter ecop,$(TOP_VARIANT)),top-eco-patch) $(if $(filter ecoh,$(TOP_VARIANT)),top-eco-hold) top-gds
@@ -482,11 +483,11 @@ signoff:
 	status=0; \
 	signoff run signoff/attn_tile.toml -j $(TILE_SIGNOFF_JOBS) > build/logs/signoff_attn_tile.log 2>&1 & tile=$$!; \
 	$(MAKE) $(TOP_STAGES); flow=$$?; \
-	wait $$tile || status=1; \
-	tail -n 5 build/logs/signoff_attn_tile.log; \
-	if [ $$flow -ne 0 ]; then echo "signoff: the top's flow failed"; exit 1; fi; \
+	if [ $$flow -ne 0 ]; then wait $$tile; echo "signoff: the top's flow failed"; exit 1; fi; \
 	$(MAKE) top-abstract || status=1; \
 	signoff run signoff/isiro_attn.toml -j $(SIGNOFF_JOBS) -D variant=$(TOP_VARIANT) || status=1; \
+	wait $$tile || status=1; \
+	tail -n 5 build/logs/signoff_attn_tile.log; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) reset-sim || status=1; \
