@@ -13,7 +13,7 @@ Views
 
 The Makefile builds the following views, and the constraints are kept in
 ``constraints/``. The top's files are those of its
-final flow variant, ``eco`` unless ``TOP_VARIANT`` names another, in which case
+final flow variant, ``ecoh`` unless ``TOP_VARIANT`` names another, in which case
 the variant's own stage writes its netlist and SPEF.
 
 .. list-table::
@@ -43,10 +43,10 @@ the variant's own stage writes its netlist and SPEF.
    * - GDS, with the tile merged
      - ``isiro_attn``
      - ``top-gds``
-     - ``build/isiro_attn/results/asap7/isiro_attn/eco/6_final.gds``
+     - ``build/isiro_attn/results/asap7/isiro_attn/ecoh/6_final.gds``
    * - netlist, SPEF
      - ``isiro_attn``
-     - ``top-eco``
+     - ``top-eco-hold``
      - ``6_final.v``, ``6_final.spef`` beside the GDS
    * - LEF (abstract)
      - ``isiro_attn``

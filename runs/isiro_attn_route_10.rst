@@ -63,3 +63,33 @@ stage):
 .. code-block:: text
 
    Total          6775421       1802300           26.60%             0 /  0 /  0
+
+Detailed routing
+----------------
+
+``eco_droute.tcl`` loaded ``6_0_eco_placed.odb`` alone at 8 threads, as the
+flow's route stage does. Pin access took 10 minutes and the routing 1 h 46
+min, at a peak of 46.8 GB; it ended without violations:
+
+.. code-block:: text
+
+   65329 12591 10340 477 45 17 17 1 ... 9 ... 2 1 0
+   [INFO FLW-0863] route check: all 155417 signal nets with two or more pins have wires
+
+Run 22's route stage on the unpatched top had gone 64345 12260 10359 495 88
+... 1 in 1 h 43 min. The strap trim found no supply shape inside a tile's
+obstruction (``6_0_trim.log``), and the second SLVT swap, on the new
+extraction, moved 265 cells to SLVT for setup and 7 drivers for slew
+(``6_0_swap.log``):
+
+.. code-block:: text
+
+   worst slack max -16.8   worst slack min -6.4   tns max -68.0
+   [INFO FLW-0783] vt: 7 drivers swapped for slew; 272 cells in SLVT by this step
+   worst slack max -16.8   worst slack min -6.4   tns max -54.9
+
+The flow's hold figure, -6.4 ps, is of its own multi-corner session; the
+edits had left +8.0 ps on run 22's extraction, so the new routing took
+about 14 ps of the margin on some path. The database is
+``isiro_attn_final_24``, and ``make signoff`` judged it in the same run
+(``runs/make_signoff_9.rst``).

@@ -84,3 +84,5 @@ isiro_attn_grt_22,isiro_attn,global route step with port register chains (run 22
 isiro_attn_route_22,isiro_attn,detailed routing of isiro_attn_grt_22 (run 22; 0 violations; 1 h 43 min; flow timing on the routed extraction before the SLVT swap),-257.2,,-35.5,0,0,
 isiro_attn_final_22,isiro_attn,SLVT swap and strap trim of isiro_attn_route_22 (run 22) and full sign-off (run 23; SIGNOFF FAIL with 24 passed; no short; DRC clean on 388 windows; slew failed on 31 pins and port skew at SS on 26 registers),-56.2,-827.1,-20.4,0,0,
 isiro_attn_ecoh_23,isiro_attn,skew (44 port registers; 67 registers for setup) slew (106 buffers; 2 nets split) and hold repair (148 buffers) on isiro_attn_final_22 as variant ecoh; detailed routing again; second SLVT swap (run 23; sign-off's slack clocks and electrical only; hold and slew met; port skew 1 register over; detailed routing left 3572 violations),-16.5,-79.3,0.2,0,3572,
+isiro_attn_ecoh_24,isiro_attn,skew (44 port registers; 67 registers for setup; port limit 35 ps) slew (106 buffers; 2 nets split) and hold repair at 8 ps (402 buffers) on isiro_attn_final_22 as variant ecoh; every signal net routed again globally and in detail (0 violations; 1 h 46 min); flow timing after the second SLVT swap (run 24),-16.8,-54.9,-6.4,0,0,
+isiro_attn_final_24,isiro_attn,isiro_attn_ecoh_24 judged by make signoff (run 24; SIGNOFF FAIL with 24 passed; DRC clean on 388 windows; port skew met; hold -4.4 ps at SS and -3.0 ps at FF; slew failed on 40 pins),-16.8,-69.9,-4.4,0,0,

@@ -27,33 +27,33 @@ enable that a core reset no longer clears, is in the tile.
   `runs/make_signoff_7.rst`) and run 22 (06c63de,
   `runs/make_signoff_8.rst`), and `signoff run` gave SIGNOFF PASS on both
   (`attn_tile_route_8`, `attn_tile_route_9`) with the same figures: setup
-  +10.8 ps at SS, hold +11.8 ps, 10.56 mW.
+  +10.8 ps at SS, hold +11.8 ps, 10.56 mW. Run 24's `make signoff`
+  (295f811) judged run 22's tile again: SIGNOFF PASS, the same figures.
 - The top `isiro_attn` is **not signed off**. Its judged database is
-  `isiro_attn_final_22`: built by run 22 (`runs/make_signoff_8.rst`) from
-  10ab094, whose top stages have the same inputs as this checkout's, then
-  placed, given its tree, routed without violations, swapped to SLVT in
-  place and cleared of supply strap pieces inside tile obstructions
-  (`top-eco`). Its `signoff run` (run 23) fails on setup at SS (-56.2 ps on
-  60 endpoints), hold at every corner (-20.4 ps at FF on 60 endpoints),
-  slew on 31 pins, port skew at SS (62.6 ps), the size and the mutants;
-  24 checks pass, among them routing (no short: the strap trim removed six
-  supply shapes from the tiles' obstructions), DRC (0 violations on 388
-  windows), LVS, IR drop (1.32% VDD, 1.88% VSS), the gate-level bench and
-  power (192.39 mW). Routing read as failed there only on the pending row
-  of the shorts, which signoff/pending no longer holds.
-- The patch `ecoh` (`make top-eco-hold`, `runs/isiro_attn_route_9.rst`) on
-  that database meets hold at every corner and slew on every pin, and reads
-  -16.5 ps of setup at SS on 8 endpoints, at sign-off's own extraction
-  (`isiro_attn_ecoh_23`, `signoff run --only slack,clocks,electrical`).
-  Its detailed routing, however, ended with 3,572 violations (shorts and
-  spacing, on new and old nets), which its 60 later iterations did not
-  lower, so it is not part of `make signoff` and is not the judged
-  database.
+  `isiro_attn_final_24`, the variant `ecoh`: run 22's routed top, swapped
+  to SLVT in place and trimmed (`top-eco`, built from 10ab094, whose stage
+  inputs differ from this checkout's only in a script that the stage does
+  not run), then patched on its routed parasitics by `make top-eco-hold`
+  (useful skew, slew repair, two load splits and 402 hold buffers), routed
+  again in full without a violation and swapped to SLVT again (run 24,
+  `runs/isiro_attn_route_10.rst`). `make signoff` at 295f811 judged it
+  (run 24, `runs/make_signoff_9.rst`): SIGNOFF FAIL on setup at SS (-16.8
+  ps on 8 endpoints), hold at SS and FF (-4.4 and -3.0 ps on 1 and 6
+  endpoints), slew on 40 pins (408 ps against 320), the size and the
+  mutants, and on two pending rows that it found met (hold at TT, port
+  skew) and on the setup figure recorded in runs/signoff.csv, which
+  signoff/pending and that file no longer hold. Routing is
+  clean (no router violation, no short, DRC clean on 388 windows, LVS),
+  port skew is met (41.5 ps at SS), and IR drop (1.34% VDD, 1.92% VSS),
+  the bench (16 of 16) and gatesim (24 of 24) pass; power is 192.56 mW.
+  Flat timing reads -32.9 ps of setup and -20.6 ps of hold; the scan
+  shift simulation and the floorplan check pass. The layout:
+  `runs/isiro_attn_final_24.png`.
 
-The ECO targets `top-eco-edit`, `top-eco-route` (variant `ecor`),
-`top-eco-patch` (`ecop`) and `top-eco-hold` (`ecoh`) are not part of `make
-signoff` or CI. `ecoh` last ran at e43298d (run 23), `ecor` at 3a5b22d
-(`isiro_attn_final_12`); `ecop` has never run to its end.
+The ECO targets `top-eco-edit`, `top-eco-route` (variant `ecor`) and
+`top-eco-patch` (`ecop`) are not part of `make signoff` or CI; `ecor` last
+ran at 3a5b22d (`isiro_attn_final_12`), and `ecop` has never run to its
+end. `top-eco-hold` (`ecoh`) is part of `make signoff`.
 
 ## Targets and results
 
@@ -66,31 +66,33 @@ commit.
 | --- | --- | --- | --- |
 | core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | tile: +10.8 ps | `attn_tile_route_8` (run 20) |
 | | | top placed, ideal clocks: -27.3 ps; after its tree -6.6 ps; at global route -46.3 ps after the step's repairs | `isiro_attn_place_20`, `isiro_attn_cts_20`, `isiro_attn_grt_20` |
-| | | top routed and swapped to SLVT, sign-off: -56.2 ps on 60 endpoints, `sp_valid` into `u_scheduler/unit_ptr[3]` (open); TT and FF met | `isiro_attn_final_22` |
-| | | that top patched (`ecoh`), sign-off's timing: -16.5 ps on 8 endpoints, into `u_row_finisher/u_merge_sum/near_step[191]` (open; its routing has 3,572 violations) | `isiro_attn_ecoh_23` |
+| | | top routed, swapped to SLVT, patched (`ecoh`), routed again and swapped again, sign-off: -16.8 ps on 8 endpoints, into `u_row_finisher/u_merge_sum/near_step[191]` (open); +141.3 ps at TT, +224.7 ps at FF | `isiro_attn_final_24` |
+| | | the same top before the patch: -56.2 ps on 60 endpoints | `isiro_attn_final_22` |
 | | | RTL before a2884a5, routed and swapped: -49.1 ps on 55 endpoints (open); +117.7 ps at TT, +209.0 ps at FF | `isiro_attn_final_17` |
-| | | flat, both levels: -80.5 ps at SS on sign-off's worst path (open) | `make flat-timing` on `isiro_attn_final_22` |
+| | | flat, both levels: -32.9 ps at SS (open); -80.5 ps on `isiro_attn_final_22`, -64.5 ps on `isiro_attn_final_17` | `make flat-timing` on `isiro_attn_final_24` |
 | hold at FF, 8 ps | met | tile: +11.8 ps | `attn_tile_route_8` |
-| | | top: -19.7 ps at SS, -14.3 ps at TT, -20.4 ps at FF on 5, 14 and 60 endpoints, the worst into `u_stream_in` (open) | `isiro_attn_final_22` |
-| | | that top patched (`ecoh`): met at SS, TT and FF | `isiro_attn_ecoh_23` |
+| | | top: -4.4 ps at SS and -3.0 ps at FF on 1 and 6 endpoints, from `u_stream_in/row_data` into `u_kv_stage` (open); +2.2 ps at TT | `isiro_attn_final_24` |
+| | | the same top before the patch: -19.7, -14.3 and -20.4 ps at SS, TT and FF on 5, 14 and 60 endpoints | `isiro_attn_final_22` |
+| | | flat, both levels: -20.6 ps at FF, from `u_bcast_drive` into a tile's `bcast_port` (open); -34.6 ps on `isiro_attn_final_22` | `make flat-timing` on `isiro_attn_final_24` |
 | | | RTL before a2884a5: -19.3 ps at SS, -14.9 ps at FF (open) | `isiro_attn_final_17` |
 | | | top repaired and routed again: +4.3 ps at FF, +15.1 ps at SS | `isiro_attn_final_12` |
-| shift mode, 100 MHz | met | tile met; top setup met, hold as in functional mode (open); all 24 chains shift on the routed databases | `attn_tile_route_9`, `isiro_attn_final_22`, `make scan-sim` on both |
+| shift mode, 100 MHz | met | tile met; top setup met, hold as in functional mode (open); all 24 chains shift on the routed databases | `attn_tile_route_9`, `isiro_attn_final_24`, `make scan-sim` on both |
 | throughput, every tile busy | 16 query-key pairs per 8 cycles | 16.00 (`busy_pairs_per_8_cycles`), 19,600 cycles | top bench, `+test=workload` |
 | tile size | about 28,000 cells | 34,173 cells after synthesis (`BIAS_DEPTH` = 16) | `attn_tile_route_8` |
-| top size | about 17,000 cells | 127,090 cells without buffers and ties, against sign-off's limit of 51,000 (open) | `isiro_attn_final_22` |
-| SLVT share | at most 25% per level | tile 1.5% routed; top 2.8% placed, 6.1% after the repairs and the swap (9,193 of 150,898 cells) | `attn_tile_route_9`, `isiro_attn_place_22`, `isiro_attn_final_22` |
+| top size | about 17,000 cells | 127,092 cells without buffers and ties, against sign-off's limit of 51,000 (open) | `isiro_attn_final_24` |
+| SLVT share | at most 25% per level | tile 1.5% routed; top 2.8% placed, 6.2% after the repairs, the patch and the swaps (9,459 of 151,523 cells) | `attn_tile_route_9`, `isiro_attn_place_22`, `isiro_attn_final_24` |
 | mutants caught | 26 of 30, 14 of 20 in control | tile 28 of 30 and 17 of 20; top 25 of 30 (open) and 14 of 20 | CI, `signoff --only mutants` |
 | coverage | 90% of lines and branches | tile 98.8% and 98.8%, top 100% and 100% | CI, `signoff --only coverage` |
 | starting utilization | 58% | tile 57.9%, column 57.6% | `attn_tile_synth_2`, `isiro_attn_synth_3` |
-| utilization after placement | | tile 66.0% routed; column 60.6% placed, 64.8% routed | `attn_tile_route_9`, `isiro_attn_place_22`, `isiro_attn_final_22` |
-| routing | clean | tile: 0 router and 0 DRC violations; top: 0 router violations, no short, LVS clean, DRC clean on 388 windows; patched (`ecoh`): 3,572 router violations (open) | `attn_tile_route_9`, `isiro_attn_final_22` |
+| utilization after placement | | tile 66.0% routed; column 60.6% placed, 64.9% routed | `attn_tile_route_9`, `isiro_attn_place_22`, `isiro_attn_final_24` |
+| routing | clean | tile: 0 router and 0 DRC violations; top: 0 router violations, no short, LVS clean, DRC clean on 388 windows | `attn_tile_route_9`, `isiro_attn_final_24` |
 | outline | strip of about 8:1 | 1,203.174 x 150.12 um, 8.01:1; die 180,620 um2, core 179,906 um2; tile 58.752 x 141.21 um | floorplan, unchanged since the freeze |
 | channels between tiles | at most 10 um | 1.728 um | floorplan |
 | routing layers | tile M1-M6, top M1-M7 | set in the flow, held by the floorplan check | floorplan |
-| static IR drop | 3% in all (tile 1.0%, top 2.0%) | tile 0.21% from its pins; top 1.32% on VDD and 1.88% on VSS, from 56 bumps a supply in four rows (`doc/integration.rst`); the top's figure holds only for a package or chip grid that feeds the strip at those points | `attn_tile_route_8`, `isiro_attn_final_22` |
-| power | | tile 10.56 mW at TT on its workload; top 192.39 mW | `attn_tile_route_8`, `isiro_attn_final_22` |
-| port skew | registers at ports within 50 ps of the mean clock arrival | 62.6 ps at SS, 26 of 498 port registers over, the worst `u_stream_in/k[0]` (open); patched (`ecoh`): 55.7 ps, 1 register over | `isiro_attn_final_22`, `isiro_attn_ecoh_23` |
+| static IR drop | 3% in all (tile 1.0%, top 2.0%) | tile 0.21% from its pins; top 1.34% on VDD and 1.92% on VSS, from 56 bumps a supply in four rows (`doc/integration.rst`); the top's figure holds only for a package or chip grid that feeds the strip at those points | `attn_tile_route_8`, `isiro_attn_final_24` |
+| power | | tile 10.56 mW at TT on its workload; top 192.56 mW | `attn_tile_route_8`, `isiro_attn_final_24` |
+| port skew | registers at ports within 50 ps of the mean clock arrival | met: 41.5 ps at SS, 0 of 498 port registers over, the worst `u_stream_in/row_data[27]` | `isiro_attn_final_24` |
+| slew | 320 ps | tile met; top 40 pins over, 408 ps at SS, 35 of them the loads of `net1323` (open); 31 pins on `isiro_attn_final_22`, met on `isiro_attn_final_17` | `attn_tile_route_9`, `isiro_attn_final_24` |
 
 ## Building and testing
 
@@ -114,7 +116,7 @@ The flow is run by stage, each from the database of the one before:
 
     make tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-abstract
     make tile-views-early top-synth top-floorplan top-place
-    make top-cts top-route top-finish top-eco top-gds top-abstract
+    make top-cts top-route top-finish top-eco top-eco-hold top-gds top-abstract
 
 The top's synthesis, floorplan and placement run on views of the placed
 tile (`tile-views-early`, variant `early`), whose LEF is the routed tile's
@@ -124,11 +126,15 @@ floorplan. `top-cts` checks that the two LEF files are the same
 `top-route` repairs the top on global-route parasitics before detailed
 routing (`flow/isiro_attn/grt_balance.tcl`), and `top-eco` swaps LVT cells
 on paths short of setup to SLVT on the routed top in place, as the
-variant `eco`, which is the database that sign-off judges (`-D
-variant=base` for the one before). `top-eco-edit` and `top-eco-route`
-(variant `ecor`) add cells to that copy and route every net again, and
-`top-eco-patch` patches `ecor` with incremental routing (`ecop`); neither
-is part of `make signoff` any more. `top-abstract` writes the top's LEF and
+variant `eco`. `top-eco-hold` (variant `ecoh`) patches that database on
+its routed parasitics (useful skew for setup and for early port registers,
+slew repair and load splits, hold repair at 8 ps of margin), removes every
+signal net's wires, routes the top again globally and in detail in a
+session of its own, and swaps to SLVT once more on the new extraction;
+`ecoh` is the database that sign-off judges (`-D variant=eco` or `base`
+for the ones before). `top-eco-edit` and `top-eco-route` (variant `ecor`)
+and `top-eco-patch` (`ecop`) are older repairs that are not part of `make
+signoff`. `top-abstract` writes the top's LEF and
 a Liberty view per corner from the judged variant's final database, one
 corner a session (`flow/isiro_attn/abstract.tcl`).
 
@@ -136,12 +142,12 @@ A stage runs again only when the content of its inputs, its command or a
 stage before it has changed (`scripts/stage.py`, with a digest of each
 stage in `build/stamps`). The repair stages' scripts are inputs of those
 stages alone. The top's GDS is merged by `make top-gds` for the variant
-that sign-off judges (`TOP_VARIANT`, `eco` by default) and for no other.
+that sign-off judges (`TOP_VARIANT`, `ecoh` by default) and for no other.
 
 `make signoff` runs all of these from a clean checkout, and takes up where
 an earlier run in the same `build/` stopped. The top's first three stages
-run beside the tile's tree and routing, the tile's `signoff run` beside
-the top's later stages, and then come the top's `signoff run` and the
+run beside the tile's tree and routing, and the tile's `signoff run`
+beside the top's later stages and the top's `signoff run`; then come the
 project's own checks, which are also targets of their own:
 
 | target | check |
@@ -183,35 +189,40 @@ begin empty. The tile runs at 6 threads and the top at 8 (`TILE_CORES`,
 
 ## Open
 
-- The top's sign-off fails on `isiro_attn_final_22` (SIGNOFF FAIL):
-  setup, hold, slew, port skew, size and mutants, below.
-- Setup at SS: -56.2 ps on 60 endpoints, most of them from `sp_valid` into
-  port registers clocked early. The patch `ecoh` brings it to -16.5 ps on 8.
-- Hold: -19.7 ps at SS, -14.3 ps at TT and -20.4 ps at FF, on functional D
-  pins behind `u_stream_in`'s late clock gates (`u_stream_in/step[2]` into
-  `in_step[2]`) and on scan links. `ecoh` meets it at every corner.
-- Slew on 31 pins at SS (370 ps against 320 at `wire4283/A`), among them
-  the loads of the wire buffer `u_stream_in/wire2967`, which the global
-  route step's estimate kept under the limit. `ecoh` meets it.
-- Port skew at SS: OPEN_62.6 ps at SS, 26 of 498 port registers over, the worst `u_stream_in/k[0]` (open); patched (`ecoh`): 55.7 ps, 1 register over
-- The patch `ecoh` is not a usable layout: its detailed routing ends with
-  3,572 violations that the router did not lower after its fifth
-  iteration. Its first routing pass also stopped once on DRT-1231 (a scan
-  enable pin without access point), and at 8 threads it needs about 45 GB,
-  the machine's limit.
-- Flat timing on `isiro_attn_final_22`: setup -80.5 ps at SS on the path that
-  sign-off reads at -56.2 ps, and hold -34.6 ps at FF inside a tile's
-  `bcast_port`, which sign-off times on the tile's Liberty view.
+- The top's sign-off fails on `isiro_attn_final_24` (SIGNOFF FAIL in run
+  24's `make signoff`): setup, hold, slew, size and mutants, below.
+- Setup at SS: -16.8 ps on 8 endpoints (0.07 ns in all), the worst
+  `u_row_finisher/merge_mean_a[26]` into `u_merge_sum/near_step[191]`,
+  which the patch's useful skew had no room to delay.
+- Hold: -4.4 ps at SS on 1 endpoint and -3.0 ps at FF on 6, on functional
+  D pins: `u_stream_in/row_data` into `u_kv_stage`'s `half_data`
+  registers of the same bit, which are clocked 139 ps later behind
+  `u_kv_stage`'s half gates. The patch repaired hold at 8 ps of margin on
+  the routed extraction before it, and its full routing took 11 to 12 ps
+  of that on these paths.
+- Slew on 40 pins (408 ps against 320 at SS), 35 of them the loads of
+  `net1323`, which an SLVT BUFx24 drives into 36 loads. The patch splits
+  nets within 20 ps of the limit on the extraction before it, where this
+  net was not, and the full routing changed its wires. Mending this and
+  the hold misses takes another routed patch: one that kept the other
+  nets' wires (run 23) left 3,572 violations that the router did not
+  lower, and one that routes everything again costs about 2 h 15 min and
+  moves every net's parasitics.
+- Flat timing: setup -32.9 ps at SS and hold -20.6 ps at FF, the latter
+  from `u_bcast_drive/query_data[6]` into a tile's `bcast_port`, which
+  sign-off times on the tile's Liberty view and finds met; shift hold
+  fails on the same path, and shift setup passes (+142.4 ps).
 - `make signoff` from a clean checkout has not run to its end within one
-  working session: the top's flow to its SLVT swap takes about 4 h 30 min,
-  and its sign-off 1 h 45 min.
-- The top's size: 127,090 cells without buffers and ties, against
+  working session: the top's flow to its first SLVT swap takes about
+  4 h 30 min, the patch with its full routing 2 h 45 min, and the top's
+  sign-off 1 h 5 min. Run 24 took up from run 22's stages.
+- The top's size: 127,092 cells without buffers and ties, against
   sign-off's limit of 51,000. The row finisher, which must finish one FP32
   layer-normalized row every 8 cycles to keep the tiles busy, takes about
   96,000 of them.
-- The top's mutants: 25 of 30 caught against 26 (CI on 2ef6bb3). The five
-  survivors change no port, and the check's proof that would set them
-  aside reports the design too large (`signoff/pending`, a fault of the
-  tool).
-- The top's LEF and Liberty views of `isiro_attn_final_22` were written by
-  `make top-abstract` (run 22), and no integration check has read them.
+- The top's mutants: 25 of 30 caught against 26 (run 24, and CI on
+  2ef6bb3). The five survivors change no port, and the check's proof that
+  would set them aside reports the design too large (`signoff/pending`, a
+  fault of the tool).
+- The top's LEF and Liberty views of `isiro_attn_final_24` were written by
+  `make top-abstract` (run 24), and no integration check has read them.
