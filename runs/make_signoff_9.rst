@@ -118,3 +118,18 @@ ended with an error, from the top's sign-off and flat timing.
 The layout picture of the judged top is ``runs/isiro_attn_final_24.png``
 (``make top-picture PICTURE_STAGE=6_final``, copied from
 ``runs/isiro_attn_final.png``).
+
+What failed or went unchecked
+-----------------------------
+
+- Slew got worse than on ``isiro_attn_final_22`` (40 pins against 31):
+  the patch judged which nets to split on the extraction before its full
+  routing, and that routing changed ``net1323``'s wires.
+- Hold still misses on functional D pins at SS and FF, by up to 4.4 ps:
+  the full routing took more than the repair's 8 ps of margin on them.
+- Flat hold (-20.6 ps) is worse than ``isiro_attn_final_17``'s (-14.9 ps),
+  on paths into a tile that sign-off reads as met on the tile's view; the
+  gap between the view and the flat run was not traced.
+- The run took up from stages built earlier in the same ``build/``; no
+  clean checkout ran the whole of ``make signoff`` in one session.
+- No integration check read the top's views of ``isiro_attn_final_24``.
