@@ -39,8 +39,13 @@ GRT_SCRIPTS = flow/isiro_attn/grt_balance.tcl
 # script of the top's views alone
 VIEW_SCRIPTS = flow/isiro_attn/abstract.tcl
 include flow/attn_tile/rtl.mk
-TILE_INPUTS = --inputs $(addprefix rtl/,$(TILE_RTL_FILES)) constraints flow --exclude flow/isiro_attn $(PICTURE_SCRIPTS) \
-              constraints/isiro_attn_flow.sdc constraints/isiro_attn_func.sdc constraints/isiro_attn_shift.sdc
+# scripts of the tile's views alone
+TILE_VIEW_SCRIPTS = flow/abstract.tcl flow/view_checks.tcl
+TILE_FILES = $(addprefix rtl/,$(TILE_RTL_FILES)) constraints flow
+TILE_EXCLUDED = flow/isiro_attn $(PICTURE_SCRIPTS) constraints/isiro_attn_flow.sdc constraints/isiro_attn_func.sdc \
+                constraints/isiro_attn_shift.sdc
+TILE_INPUTS = --inputs $(TILE_FILES) --exclude $(TILE_EXCLUDED) $(TILE_VIEW_SCRIPTS)
+TILE_VIEW_INPUTS = --inputs $(TILE_FILES) --exclude $(TILE_EXCLUDED)
 TOP_INPUTS = --inputs rtl constraints flow --exclude $(PICTURE_SCRIPTS) $(ECO_SCRIPTS) $(GRT_SCRIPTS) $(VIEW_SCRIPTS)
 TOP_ROUTE_INPUTS = --inputs rtl constraints flow --exclude $(PICTURE_SCRIPTS) $(ECO_SCRIPTS) $(VIEW_SCRIPTS)
 ECO_INPUTS = --inputs rtl constraints flow --exclude $(PICTURE_SCRIPTS) $(ECOR_SCRIPTS) $(VIEW_SCRIPTS)
@@ -80,7 +85,7 @@ ABSTRACT_AFTER = tile-$(word $(firstword $(subst _, ,$(ABSTRACT_STAGE))),synth f
 
 tile-abstract:
 	for corner in slow fast typical; do \
-	  $(STAGE) tile-abstract-$$corner --after $(ABSTRACT_AFTER) $(TILE_INPUTS) \
+	  $(STAGE) tile-abstract-$$corner --after $(ABSTRACT_AFTER) $(TILE_VIEW_INPUTS) \
 	    --outputs $(TILE_RESULTS)/attn_tile_$$corner.lib $(TILE_RESULTS)/attn_tile.lef -- \
 	    $(TILE) run RUN_SCRIPT=flow/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner \
 	      CORNERS=$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE) || exit 1; \
@@ -110,7 +115,7 @@ TOP_EARLY = $(TOP) TILE_VIEWS=$(TILE_EARLY)
 
 tile-views-early:
 	for corner in slow fast typical; do \
-	  $(STAGE) tile-views-early-$$corner --after tile-place $(TILE_INPUTS) \
+	  $(STAGE) tile-views-early-$$corner --after tile-place $(TILE_VIEW_INPUTS) \
 	    --outputs $(TILE_EARLY)/attn_tile_$$corner.lib $(TILE_EARLY)/attn_tile.lef -- \
 	    sh -c "mkdir -p $(TILE_EARLY) && cp $(TILE_RESULTS)/3_place.odb $(TILE_EARLY)/3_place.odb && \
 	      $(TILE) FLOW_VARIANT=early run RUN_SCRIPT=flow/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner \
@@ -287,23 +292,23 @@ top-eco-patch-run:
 # ecoh (flow/isiro_attn/eco.tcl with skew.tcl and eco_route.tcl): port
 # registers more than ECO_SKEW_PORT_EARLY ps ahead of the mean arrival and
 # registers short of setup get clock delay buffers, slew and capacitance are
-# repaired and nets within ECO_SPLIT_MARGIN ps of the slew limit split, and
-# hold is repaired at a margin of HOLD_SLACK_MARGIN ps. Every signal net then
-# loses its wires and the top is routed again, globally and in detail, as in
-# the flow's own route stages (ECO_REROUTE_ALL=1; detailed routing in a
-# session of its own, ECO_ROUTE_APART=1, eco_droute.tcl), which ends with a
-# check that every signal net with two or more pins has wires
-# (route_check.tcl); detailed routing that kept the wires of the nets that
-# the edits left alone, beside new guides for every net, did not converge.
-# The hold margin of 8 ps covers the change of parasitics that the new
-# routing brings. Port registers stay within ECO_SKEW_PORT_LIMIT=35 ps of
-# the mean arrival of the flow's 579 port registers, since sign-off judges
-# them against the mean of its own 498. The supply strap trim follows, then
-# a second SLVT swap on the new routing's extraction, which keeps the wires.
+# repaired and nets within ECO_SPLIT_MARGIN ps of the slew limit split, hold
+# is repaired at a margin of HOLD_SLACK_MARGIN ps, and the split runs again
+# on the nets that the hold buffers load. Only the nets whose pins the edits
+# changed or moved lose their wires. The block is routed globally for their
+# guides, every other net gets back the guides that its wires were routed in
+# (ECO_GLOBAL_ROUTE=kept), and detailed routing runs in a session of its own
+# (ECO_ROUTE_APART=1, eco_droute.tcl), which ends with a check that every
+# signal net with two or more pins has wires (route_check.tcl). The kept
+# nets keep their parasitics, so the margins need cover only the new wires.
+# Port registers stay within ECO_SKEW_PORT_LIMIT=35 ps of the mean arrival
+# of the flow's 579 port registers, since sign-off judges them against the
+# mean of its own 498. The supply strap trim follows, then a second SLVT
+# swap on the new extraction, which keeps the wires.
 ECOH_RESULTS = build/isiro_attn/results/asap7/isiro_attn/ecoh
 ECOH = $(TOP) FLOW_VARIANT=ecoh ECO_VT_SWAP=0 ECO_SKEW=1 ECO_SKEW_OWN_LOOPS=1 ECO_SKEW_PORT_EARLY=40 ECO_SKEW_PORT_LIMIT=35 \
   ECO_SLEW_REPAIR=1 ECO_SPLIT_MARGIN=20 ECO_SPLIT_GROUP=6 ECO_SETUP_ITERATIONS=0 ECO_HOLD_REPAIR=1 HOLD_SLACK_MARGIN=8 \
-  ECO_REROUTE_ALL=1 ECO_ROUTE_APART=1
+  ECO_REROUTE_ALL=0 ECO_GLOBAL_ROUTE=kept ECO_NEIGHBOURS=0 ECO_ROUTE_APART=1
 
 top-eco-hold:
 	$(STAGE) top-eco-hold --after top-eco $(ECOR_INPUTS) --key '$(ECOH)' \

@@ -14,11 +14,10 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # drivers and loads
-# The tile's timing views are written with no driver on the clock port,
-# which write_timing_model would otherwise count into every arc.
-if {[info exists ::timing_view]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-} else {
+# The tile's timing views are written with no driver on any input, since
+# write_timing_model counts a driver's delay into every arc from its port,
+# while the top times its own drivers up to the tile's pins.
+if {![info exists ::timing_view]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]

@@ -128,7 +128,11 @@ shift mode both clocks run at 10 ns and each domain has its own chains.
 The tile's tree is built by the flow from its clock pin on the south edge,
 with clock wires estimated on M5. The tile's registers are clocked 400 ps
 after its pin at SS, with 71 ps of skew, and its timing views carry that
-insertion. The scan chains take the flip-flops of one clock net in a row, so
+insertion. The views are written one corner a session, with no driver on any
+input, since the top times its own drivers up to the tile's pins. The setup
+and hold values of every input are then timed again with the 5% derates,
+which OpenSTA's model writer sets aside, so that a check at a tile pin asks
+of the top what flat timing asks of the same path (``flow/view_checks.tcl``). The scan chains take the flip-flops of one clock net in a row, so
 that a chain link rarely joins two branches of the tree.
 
 Every chain between neighbouring tiles, and every path between the column

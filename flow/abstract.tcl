@@ -57,3 +57,10 @@ if {!$::clock_tree_built} {
   puts -nonewline $handle [join $kept "\n"]
   close $handle
 }
+
+# setup and hold of the inputs with on-chip variation
+# write_timing_model sets the derates aside, so the routed tile's check arcs
+# lack the 5% on its clock tree and input paths, which flat timing applies.
+if {$::clock_tree_built} {
+  source $::env(FLOW_DIR)/view_checks.tcl
+}

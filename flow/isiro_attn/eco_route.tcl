@@ -82,7 +82,7 @@ proc split_loads {net group_size name} {
   return $groups
 }
 
-if {$::env(ECO_SLEW_REPAIR)} {
+proc split_near_limit {round} {
   set_max_transition [expr {320 - $::env(ECO_SPLIT_MARGIN)}] [current_design]
   sta::with_output_to_variable slew_report {
     report_check_types -max_slew -violators
@@ -104,16 +104,25 @@ if {$::env(ECO_SLEW_REPAIR)} {
   }
   set split_count 0
   foreach {net_name net} $split_nets {
-    set added [split_loads $net $::env(ECO_SPLIT_GROUP) slew_split_$::env(FLOW_VARIANT)_$split_count]
+    set added [split_loads $net $::env(ECO_SPLIT_GROUP) slew_split_$::env(FLOW_VARIANT)_${round}_$split_count]
     utl::info FLW 808 "eco: loads of $net_name split among $added buffers for slew"
     incr split_count
   }
+}
+
+if {$::env(ECO_SLEW_REPAIR)} {
+  split_near_limit 0
 }
 if {$::env(ECO_SETUP_ITERATIONS) > 0} {
   repair_timing -setup -max_iterations $::env(ECO_SETUP_ITERATIONS) -skip_pin_swap -skip_gate_cloning
 }
 if {$::env(ECO_HOLD_REPAIR)} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
+
+# hold buffers load the nets that they join, so the split runs once more
+if {$::env(ECO_SLEW_REPAIR)} {
+  split_near_limit 1
 }
 utl::info FLW 806 "eco: edits done at [clock format [clock seconds] -format %H:%M:%S]"
 report_worst_slack -max -digits 1
@@ -245,14 +254,50 @@ if {$::env(ECO_REROUTE_ALL)} {
   # wires and global routing runs on the whole block, which gave guides to
   # all 199 open nets of run 18's database in about a minute. Global
   # routing that leaves no routes stops the stage (FLW-0864).
-  set full_route [expr {[info exists ::env(ECO_GLOBAL_ROUTE)] && $::env(ECO_GLOBAL_ROUTE) eq "full"}]
-  if {!$full_route} {
+  set mode incremental
+  if {[info exists ::env(ECO_GLOBAL_ROUTE)]} {
+    set mode $::env(ECO_GLOBAL_ROUTE)
+  }
+  if {$mode ni {incremental full kept}} {
+    utl::error FLW 865 "eco: ECO_GLOBAL_ROUTE is $mode, not incremental, full or kept"
+  }
+
+  # guides of the nets that keep their wires
+  # Run 23's patch kept the wires of the nets that it left alone but gave
+  # every net new guides from a full global route, and detailed routing held
+  # 3,572 violations between kept wires and new nets for 60 passes. With
+  # ECO_GLOBAL_ROUTE=kept the block is routed globally in full for the
+  # touched nets' guides, and every other net then gets back the guides that
+  # its wires were routed in.
+  set kept_guides {}
+  if {$mode eq "kept"} {
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      set guides {}
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+          [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+      }
+      if {[llength $guides] == 0} {
+        utl::error FLW 866 "eco: [$net getName] has wires but no guides to keep"
+      }
+      lappend kept_guides $net $guides
+    }
+  }
+
+  if {$mode eq "incremental"} {
     global_route -start_incremental
   }
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+    }
+    if {$mode ne "incremental"} {
+      continue
     }
     set iterm [lindex [$net getITerms] 0]
     if {$iterm ne ""} {
@@ -265,14 +310,31 @@ if {$::env(ECO_REROUTE_ALL)} {
     }
   }
   utl::info FLW 790 "eco: $added cells added, $neighbours cells beside changed ones, wires of [dict size $touched] nets removed"
-  if {$full_route} {
-    source_env_var_if_exists FASTROUTE_TCL
-    global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-  } else {
+  if {$mode eq "incremental"} {
     global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  } else {
+    source_env_var_if_exists FASTROUTE_TCL
+    source $::env(FLOW_DIR)/isiro_attn/global_route.tcl
+    global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
   }
   if {![grt::have_routes]} {
     utl::error FLW 864 "eco: global routing left no routes for the touched nets"
+  }
+
+  # kept nets' guides back in place
+  set restored 0
+  foreach {net guides} $kept_guides {
+    $net clearGuides
+    foreach entry $guides {
+      lassign $entry layer via_layer x_min y_min x_max y_max congested jumper to_term
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $to_term
+      incr restored
+    }
+  }
+  if {$mode eq "kept"} {
+    utl::info FLW 867 "eco: [expr {[llength $kept_guides] / 2}] nets keep their wires and $restored guides"
   }
 }
 
