@@ -86,3 +86,7 @@ isiro_attn_final_22,isiro_attn,SLVT swap and strap trim of isiro_attn_route_22 (
 isiro_attn_ecoh_23,isiro_attn,skew (44 port registers; 67 registers for setup) slew (106 buffers; 2 nets split) and hold repair (148 buffers) on isiro_attn_final_22 as variant ecoh; detailed routing again; second SLVT swap (run 23; sign-off's slack clocks and electrical only; hold and slew met; port skew 1 register over; detailed routing left 3572 violations),-16.5,-79.3,0.2,0,3572,
 isiro_attn_ecoh_24,isiro_attn,skew (44 port registers; 67 registers for setup; port limit 35 ps) slew (106 buffers; 2 nets split) and hold repair at 8 ps (402 buffers) on isiro_attn_final_22 as variant ecoh; every signal net routed again globally and in detail (0 violations; 1 h 46 min); flow timing after the second SLVT swap (run 24),-16.8,-54.9,-6.4,0,0,
 isiro_attn_final_24,isiro_attn,isiro_attn_ecoh_24 judged by make signoff (run 24; SIGNOFF FAIL with 24 passed; DRC clean on 388 windows; port skew met; hold -4.4 ps at SS and -3.0 ps at FF; slew failed on 40 pins),-16.8,-69.9,-4.4,0,0,
+attn_tile_route_10,attn_tile,GDS and views from a clean build at be24de8 (run 25; SIGNOFF PASS; input checks of the views timed with the derates),10.8,0.0,11.8,0,0,5416.3
+isiro_attn_place_25,isiro_attn,placement on the placed tile's views (run 25; as run 22),-27.3,-893.3,-0.6,0,,20834.7
+isiro_attn_cts_25,isiro_attn,clock tree with hold chains on the routed tile's derated views (run 25; 1944 hold buffers; 1012 in 333 chains),-6.6,,0.3,,,
+isiro_attn_grt_25,isiro_attn,global route step (run 25; before repair -54.6 ps setup and -27.0 ps hold into the tiles' pins; 709 hold buffers; 72 port registers in 11 chains),-39.0,-862.2,-3.3,0,,

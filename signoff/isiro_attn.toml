@@ -23,10 +23,10 @@ stage = "layout"
 reason = "scan chains, and the tiles' scan inputs that they thread, are stitched by the flow after placement; the tiles' own equivalence shows that their scan inputs reach no register with scan_en low"
 
 [vars]
-# the patch on the routed and SLVT-swapped top, routed again in full (ecoh),
-# which make signoff builds and judges; another variant, such as the routed
-# database itself (base) or its SLVT swap (eco), with -D; an earlier stage
-# for checks that need no routing
+# the patch on the routed and SLVT-swapped top, with only the nets that it
+# changed routed again (ecoh), which make signoff builds and judges; another
+# variant, such as the routed database itself (base) or its SLVT swap (eco),
+# with -D; an earlier stage for checks that need no routing
 variant = "ecoh"
 stage = "6_final"
 tile = "build/attn_tile/results/asap7/attn_tile/base"

@@ -128,15 +128,20 @@ routing (`flow/isiro_attn/grt_balance.tcl`), and `top-eco` swaps LVT cells
 on paths short of setup to SLVT on the routed top in place, as the
 variant `eco`. `top-eco-hold` (variant `ecoh`) patches that database on
 its routed parasitics (useful skew for setup and for early port registers,
-slew repair and load splits, hold repair at 8 ps of margin), removes every
-signal net's wires, routes the top again globally and in detail in a
-session of its own, and swaps to SLVT once more on the new extraction;
-`ecoh` is the database that sign-off judges (`-D variant=eco` or `base`
-for the ones before). `top-eco-edit` and `top-eco-route` (variant `ecor`)
-and `top-eco-patch` (`ecop`) are older repairs that are not part of `make
-signoff`. `top-abstract` writes the top's LEF and
-a Liberty view per corner from the judged variant's final database, one
-corner a session (`flow/isiro_attn/abstract.tcl`).
+slew repair and load splits, hold repair at 8 ps of margin, load splits
+again), removes the wires of the nets whose pins changed or moved, routes
+the block globally for their guides, gives every other net back the guides
+that its wires were routed in, routes in detail in a session of its own,
+and swaps to SLVT once more on the new extraction; `ecoh` is the database
+that sign-off judges (`-D variant=eco` or `base` for the ones before).
+`top-eco-edit` and `top-eco-route` (variant `ecor`) and `top-eco-patch`
+(`ecop`) are older repairs that are not part of `make signoff`.
+`top-abstract` writes the top's LEF and a Liberty view per corner from the
+judged variant's final database, one corner a session
+(`flow/isiro_attn/abstract.tcl`). The tile's views are written the same
+way (`flow/abstract.tcl`), with no driver on any input, and the setup and
+hold of each input are then timed again with the derates, which OpenSTA's
+model writer sets aside (`flow/view_checks.tcl`).
 
 A stage runs again only when the content of its inputs, its command or a
 stage before it has changed (`scripts/stage.py`, with a digest of each
