@@ -79,3 +79,98 @@ with it and the run went on from ``top-route``. The stamp of
 ``flow/view_checks.tcl`` existed, so ``make signoff`` in this ``build/``
 would start the top again from synthesis; the later stages were run by
 name.
+
+Detailed routing took 1 h 32 min at 8 threads, with a peak of 47.0 GB,
+and ended without violations (1,044,714 um of wire). Its extraction read
+-173.6 ps of setup and -35.8 ps of hold before the SLVT swap (run 22:
+-257.2 and -35.5), and the swap (``top-eco``, 2,084 cells) took setup to
+-43.6 ps (run 22: -56.1). The strap trim removed 6 supply shapes from the
+tiles' obstructions, as in run 22.
+
+Sign-off of the swapped top
+---------------------------
+
+``signoff run signoff/isiro_attn.toml --only slack,parasitics -D
+variant=eco`` (``isiro_attn_final_25``, 2 jobs, 699 s) against run 23's
+full sign-off of ``isiro_attn_final_22``, the same stage of run 22:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``isiro_attn_final_25``
+     - ``isiro_attn_final_22``
+   * - setup at SS
+     - -41.4 ps, 30 endpoints, 0.31 ns in all, worst ``sp_valid`` into
+       ``u_scheduler/unit_ptr[3]``
+     - -56.2 ps, 60 endpoints, 0.83 ns
+   * - hold at SS / TT / FF
+     - -15.7 / -11.4 / -13.3 ps on 8 / 9 / 18 endpoints, worst a scan
+       link into ``u_stream_in``'s ``half_data[78]`` at SS and
+       ``u_stream_in/step[2]`` into ``in_step[2]`` at TT and FF
+     - -19.7 / -14.3 / -20.4 ps on 5 / 14 / 60
+
+``make flat-timing SIGNOFF_OUT=build/signoff_eco`` on that extraction and
+the tile's of run 25:
+
+.. code-block:: text
+
+   flat: func  SS setup worst slack    -60.2 ps
+   flat: func  FF hold  worst slack    -13.3 ps
+   flat: shift SS setup worst slack    142.8 ps
+   flat: shift FF hold  worst slack    -14.4 ps
+
+The worst flat hold is now the top's own ``u_stream_in/step[2]`` path,
+which sign-off reads at the same -13.3 ps. A one-off query on the same
+flat netlist and SPEF, through all 5,856 input pins of the 16 tiles, gave
++0.3 ps at worst (``u_bcast_drive/query_data[30]`` into
+``u_tile_7/u_bcast_port/qc_out_data[30]``), where ``isiro_attn_final_24``
+read -20.6 ps on the same kind of path. Shift hold misses flat at the
+output port ``me_data[123]`` from ``u_stream_out/me_data[123]``, which
+sign-off's output hold check in shift mode finds met (+33.0 ps at FF); the
+two were not compared further. Flat setup is worse than run 24's -32.9 ps,
+which came after its patch.
+
+The patch
+---------
+
+``make top-eco-hold`` on ``isiro_attn_final_25`` (``6_0_eco.log``):
+
+.. code-block:: text
+
+   [INFO FLW-0821] skew: 44 early port registers delayed in 14 chains
+   [INFO FLW-0816] skew: 53 registers delayed by 35 buffers in 32 chains
+   [INFO RSZ-0038] Inserted 107 buffers in 113 nets.
+   [INFO FLW-0808] eco: loads of net16766 split among 6 buffers for slew
+   [INFO FLW-0808] eco: loads of net16769 split among 1 buffers for slew
+   [INFO RSZ-0032] Inserted 223 hold buffers.
+   worst slack max -13.4   worst slack min 8.0   tns max -26.6
+   [INFO FLW-0790] eco: 386 cells added, 0 cells beside changed ones, wires of 778 nets removed
+   [INFO FLW-0867] eco: 154892 nets keep their wires and 1632571 guides
+
+Detailed routing in its own session stopped 36 s into its first pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_row_finisher/gate_queue\[3\]\[449\]$_DFF_P_/SE does not have access point
+
+The pin is on a register that the patch did not touch. The retry removes
+that net's wires and starts the router again in the same session, which
+then held 36.8 GB; with ``make flat-timing`` (12.2 GB) running beside it,
+the kernel killed the router for memory. The patch therefore has no
+routed result in this run, and the stage has no stamp.
+
+What failed or went unchecked
+-----------------------------
+
+- The patch's detailed routing, above. Run alone, its retry needs the
+  memory that run 23's needed (about 45 GB).
+- No full sign-off of the top ran. The swapped top's slack and extraction
+  were judged, with flat timing, and nothing else (no routing, DRC, LVS,
+  electrical, clocks or power check).
+- The one-off query through the tiles' inputs is not part of
+  ``make flat-timing``.
+- The flat shift-mode hold miss at ``me_data[123]`` against sign-off's
+  output hold check was not traced.
+- The view's clock pin is timed without slew (4.9 ps of hold at a 20 ps
+  slew, above).

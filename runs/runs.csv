@@ -90,3 +90,6 @@ attn_tile_route_10,attn_tile,GDS and views from a clean build at be24de8 (run 25
 isiro_attn_place_25,isiro_attn,placement on the placed tile's views (run 25; as run 22),-27.3,-893.3,-0.6,0,,20834.7
 isiro_attn_cts_25,isiro_attn,clock tree with hold chains on the routed tile's derated views (run 25; 1944 hold buffers; 1012 in 333 chains),-6.6,,0.3,,,
 isiro_attn_grt_25,isiro_attn,global route step (run 25; before repair -54.6 ps setup and -27.0 ps hold into the tiles' pins; 709 hold buffers; 72 port registers in 11 chains),-39.0,-862.2,-3.3,0,,
+isiro_attn_route_25,isiro_attn,detailed routing of isiro_attn_grt_25 (run 25; 0 violations; 1 h 32 min; peak 47.0 GB; flow timing on the routed extraction before the SLVT swap),-173.6,-7027.7,-35.8,0,0,
+isiro_attn_final_25,isiro_attn,SLVT swap (2084 cells) and strap trim of isiro_attn_route_25 (run 25); sign-off's slack and extraction only (-D variant=eco; hold -15.7/-11.4/-13.3 ps at SS/TT/FF); flat timing -60.2 ps setup and -13.3 ps hold with +0.3 ps through the tiles' inputs,-41.4,-313.2,-15.7,0,0,
+isiro_attn_ecoh_25,isiro_attn,patch ecoh on isiro_attn_final_25 keeping the wires and guides of 154892 nets (run 25; 386 cells; 778 nets routed again; flow timing after the edits; detailed routing stopped on DRT-1231 at an untouched SE pin and its retry was killed for memory beside flat timing),-13.4,-26.6,8.0,0,,

@@ -22,33 +22,34 @@ The RTL is that of commit a2884a5: the freeze (902e251), the row counter of
 with a test each (`doc/spec.rst`, RTL freeze). One of them, the bias write
 enable that a core reset no longer clears, is in the tile.
 
-- The tile `attn_tile` is **signed off** on this RTL: `make signoff` from
-  a clean checkout built it twice, in run 20 (a2884a5,
-  `runs/make_signoff_7.rst`) and run 22 (06c63de,
-  `runs/make_signoff_8.rst`), and `signoff run` gave SIGNOFF PASS on both
-  (`attn_tile_route_8`, `attn_tile_route_9`) with the same figures: setup
-  +10.8 ps at SS, hold +11.8 ps, 10.56 mW. Run 24's `make signoff`
-  (295f811) judged run 22's tile again: SIGNOFF PASS, the same figures.
-- The top `isiro_attn` is **not signed off**. Its judged database is
-  `isiro_attn_final_24`, the variant `ecoh`: run 22's routed top, swapped
-  to SLVT in place and trimmed (`top-eco`, built from 10ab094, whose stage
-  inputs differ from this checkout's only in a script that the stage does
-  not run), then patched on its routed parasitics by `make top-eco-hold`
-  (useful skew, slew repair, two load splits and 402 hold buffers), routed
-  again in full without a violation and swapped to SLVT again (run 24,
-  `runs/isiro_attn_route_10.rst`). `make signoff` at 295f811 judged it
-  (run 24, `runs/make_signoff_9.rst`): SIGNOFF FAIL on setup at SS (-16.8
-  ps on 8 endpoints), hold at SS and FF (-4.4 and -3.0 ps on 1 and 6
-  endpoints), slew on 40 pins (408 ps against 320), the size and the
-  mutants, and on two pending rows that it found met (hold at TT, port
-  skew) and on the setup figure recorded in runs/signoff.csv, which
-  signoff/pending and that file no longer hold. Routing is
-  clean (no router violation, no short, DRC clean on 388 windows, LVS),
-  port skew is met (41.5 ps at SS), and IR drop (1.34% VDD, 1.92% VSS),
-  the bench (16 of 16) and gatesim (24 of 24) pass; power is 192.56 mW.
-  Flat timing reads -32.9 ps of setup and -20.6 ps of hold; the scan
-  shift simulation and the floorplan check pass. The layout:
-  `runs/isiro_attn_final_24.png`.
+- The tile `attn_tile` is **signed off** on this RTL: `signoff run` gave
+  SIGNOFF PASS with the same figures (setup +10.8 ps at SS, hold +11.8 ps,
+  10.56 mW) on every build of it, the last from a clean build at be24de8
+  (run 25, `attn_tile_route_10`, `runs/isiro_attn_route_11.rst`), whose
+  views carry input checks timed with the derates.
+- The top `isiro_attn` is **not signed off**, and the current flow has not
+  yet laid it out to its end. The last top that finished its layout and a
+  full sign-off is `isiro_attn_final_24`, from `make top-eco-hold` at
+  57bd2c5 on run 22's stages (10ab094), judged by `make signoff` at
+  295f811 (run 24, `runs/make_signoff_9.rst`): SIGNOFF FAIL on setup at
+  SS (-16.8 ps on 8 endpoints), hold at SS and FF (-4.4 and -3.0 ps on
+  functional D pins), slew on 40 pins (408 ps against 320), the size and
+  the mutants. Its routing, DRC, LVS, port skew, IR drop, bench and
+  gatesim pass; flat timing reads -32.9 ps of setup and -20.6 ps of hold.
+  The layout: `runs/isiro_attn_final_24.png`. That patch routed every
+  signal net again, which its recipe at 57bd2c5 still does with
+  `ECO_REROUTE_ALL=1`.
+- Run 25 built both levels at be24de8 (`runs/isiro_attn_route_11.rst`)
+  up to the routed, swapped top `isiro_attn_final_25`. Sign-off's slack
+  and extraction alone read -41.4 ps of setup at SS and hold of -15.7,
+  -11.4 and -13.3 ps at SS, TT and FF (final_22, the same stage before:
+  -56.2, -19.7, -14.3, -20.4). Flat hold reads -13.3 ps, on the top's own
+  path that sign-off also reads, and +0.3 ps at worst through the tiles'
+  inputs. The patch `ecoh`, which now keeps the wires and guides of the
+  nets that it does not touch, edited that top (386 cells, +8.0 ps of hold
+  and -13.4 ps of setup in the flow), but its detailed routing stopped on
+  a pin without access and was then killed for memory, so it has no
+  routed result.
 
 The ECO targets `top-eco-edit`, `top-eco-route` (variant `ecor`) and
 `top-eco-patch` (`ecop`) are not part of `make signoff` or CI; `ecor` last
@@ -64,16 +65,18 @@ commit.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | tile: +10.8 ps | `attn_tile_route_8` (run 20) |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | tile: +10.8 ps | `attn_tile_route_8` (run 20) to `_10` (run 25) |
 | | | top placed, ideal clocks: -27.3 ps; after its tree -6.6 ps; at global route -46.3 ps after the step's repairs | `isiro_attn_place_20`, `isiro_attn_cts_20`, `isiro_attn_grt_20` |
 | | | top routed, swapped to SLVT, patched (`ecoh`), routed again and swapped again, sign-off: -16.8 ps on 8 endpoints, into `u_row_finisher/u_merge_sum/near_step[191]` (open); +141.3 ps at TT, +224.7 ps at FF | `isiro_attn_final_24` |
 | | | the same top before the patch: -56.2 ps on 60 endpoints | `isiro_attn_final_22` |
 | | | RTL before a2884a5, routed and swapped: -49.1 ps on 55 endpoints (open); +117.7 ps at TT, +209.0 ps at FF | `isiro_attn_final_17` |
 | | | flat, both levels: -32.9 ps at SS (open); -80.5 ps on `isiro_attn_final_22`, -64.5 ps on `isiro_attn_final_17` | `make flat-timing` on `isiro_attn_final_24` |
+| | | the swapped top of run 25, before its patch, sign-off's slack alone: -41.4 ps on 30 endpoints; flat -60.2 ps | `isiro_attn_final_25` |
 | hold at FF, 8 ps | met | tile: +11.8 ps | `attn_tile_route_8` |
 | | | top: -4.4 ps at SS and -3.0 ps at FF on 1 and 6 endpoints, from `u_stream_in/row_data` into `u_kv_stage` (open); +2.2 ps at TT | `isiro_attn_final_24` |
 | | | the same top before the patch: -19.7, -14.3 and -20.4 ps at SS, TT and FF on 5, 14 and 60 endpoints | `isiro_attn_final_22` |
 | | | flat, both levels: -20.6 ps at FF, from `u_bcast_drive` into a tile's `bcast_port` (open); -34.6 ps on `isiro_attn_final_22` | `make flat-timing` on `isiro_attn_final_24` |
+| | | the swapped top of run 25, before its patch, sign-off's slack alone: -15.7, -11.4 and -13.3 ps at SS, TT and FF (open); flat -13.3 ps on the same path, +0.3 ps through the tiles' inputs | `isiro_attn_final_25` |
 | | | RTL before a2884a5: -19.3 ps at SS, -14.9 ps at FF (open) | `isiro_attn_final_17` |
 | | | top repaired and routed again: +4.3 ps at FF, +15.1 ps at SS | `isiro_attn_final_12` |
 | shift mode, 100 MHz | met | tile met; top setup met, hold as in functional mode (open); all 24 chains shift on the routed databases | `attn_tile_route_9`, `isiro_attn_final_24`, `make scan-sim` on both |
@@ -194,40 +197,44 @@ begin empty. The tile runs at 6 threads and the top at 8 (`TILE_CORES`,
 
 ## Open
 
-- The top's sign-off fails on `isiro_attn_final_24` (SIGNOFF FAIL in run
-  24's `make signoff`): setup, hold, slew, size and mutants, below.
-- Setup at SS: -16.8 ps on 8 endpoints (0.07 ns in all), the worst
-  `u_row_finisher/merge_mean_a[26]` into `u_merge_sum/near_step[191]`,
-  which the patch's useful skew had no room to delay.
-- Hold: -4.4 ps at SS on 1 endpoint and -3.0 ps at FF on 6, on functional
-  D pins: `u_stream_in/row_data` into `u_kv_stage`'s `half_data`
-  registers of the same bit, which are clocked 139 ps later behind
-  `u_kv_stage`'s half gates. The patch repaired hold at 8 ps of margin on
-  the routed extraction before it, and its full routing took 11 to 12 ps
-  of that on these paths.
-- Slew on 40 pins (408 ps against 320 at SS), 35 of them the loads of
-  `net1323`, which an SLVT BUFx24 drives into 36 loads. The patch splits
-  nets within 20 ps of the limit on the extraction before it, where this
-  net was not, and the full routing changed its wires. Mending this and
-  the hold misses takes another routed patch: one that kept the other
-  nets' wires (run 23) left 3,572 violations that the router did not
-  lower, and one that routes everything again costs about 2 h 15 min and
-  moves every net's parasitics.
-- Flat timing: setup -32.9 ps at SS and hold -20.6 ps at FF, the latter
-  from `u_bcast_drive/query_data[6]` into a tile's `bcast_port`, which
-  sign-off times on the tile's Liberty view and finds met; shift hold
-  fails on the same path, and shift setup passes (+142.4 ps).
-- `make signoff` from a clean checkout has not run to its end within one
-  working session: the top's flow to its first SLVT swap takes about
-  4 h 30 min, the patch with its full routing 2 h 45 min, and the top's
-  sign-off 1 h 5 min. Run 24 took up from run 22's stages.
+- The top's sign-off fails on `isiro_attn_final_24`, the last top laid out
+  to its end (SIGNOFF FAIL in run 24's `make signoff`): setup -16.8 ps at
+  SS, hold -4.4 and -3.0 ps at SS and FF on functional D pins
+  (`u_stream_in/row_data` into `u_kv_stage`), slew on 40 pins (408 ps,
+  35 of them the loads of `net1323`), size and mutants; flat hold -20.6
+  ps into a tile. Its patch judged hold and slew on the extraction before
+  it routed every net again, which took 11 to 12 ps of the hold margin and
+  changed `net1323`'s wires.
+- The current flow mends those causes but has not finished a layout. The
+  tile's views now carry the derates, and on run 25's swapped top flat
+  hold through the tiles' inputs is met (+0.3 ps). The patch `ecoh` now
+  reroutes only the nets that it changed, so that its hold margin and slew
+  splits hold on the final wires; on the routed tile such a patch routed
+  to 0 violations, but on run 25's top its detailed routing stopped on a
+  pin without access (`u_row_finisher/gate_queue[3][449]`'s SE, a
+  register that the patch did not touch) and its retry was killed for
+  memory beside a flat timing run. It needs a run of its own; the
+  routed, swapped top of run 25 misses hold by -15.7 ps and setup by
+  -41.4 ps at sign-off until then.
+- The tile's views time its clock pin without slew; on the tile alone a
+  clock slew of 20 ps raised an input's hold value by 4.9 ps, which the
+  patch's hold margin of 8 ps has to cover.
+- The top's own LEF and Liberty views are written by the same model writer,
+  without the derates on their input checks, and no integration check has
+  read them.
+- `make signoff` from a clean checkout does not fit in one working
+  session: run 25 took 4 h 40 min from an empty `build/` to the swapped top
+  (27 min of them lost when the shell that ran the tree step ended),
+  the patch takes about 1 h 30 min more when its routing converges, and the
+  top's sign-off about 1 h 5 min. In run 25's `build/`, the stamps of the
+  top's synthesis and of the tile's early views predate
+  `flow/view_checks.tcl`, so `make signoff` there starts the top again;
+  the later stages are run by name.
 - The top's size: 127,092 cells without buffers and ties, against
   sign-off's limit of 51,000. The row finisher, which must finish one FP32
   layer-normalized row every 8 cycles to keep the tiles busy, takes about
   96,000 of them.
 - The top's mutants: 25 of 30 caught against 26 (run 24, and CI on
-  2ef6bb3). The five survivors change no port, and the check's proof that
+  2ef6bb3 and be24de8). The five survivors change no port, and the check's proof that
   would set them aside reports the design too large (`signoff/pending`, a
   fault of the tool).
-- The top's LEF and Liberty views of `isiro_attn_final_24` were written by
-  `make top-abstract` (run 24), and no integration check has read them.
