@@ -85,7 +85,9 @@ and ended without violations (1,044,714 um of wire). Its extraction read
 -173.6 ps of setup and -35.8 ps of hold before the SLVT swap (run 22:
 -257.2 and -35.5), and the swap (``top-eco``, 2,084 cells) took setup to
 -43.6 ps (run 22: -56.1). The strap trim removed 6 supply shapes from the
-tiles' obstructions, as in run 22.
+tiles' obstructions, as in run 22. The layout is pictured in
+``runs/isiro_attn_final_25.png`` (``make top-picture
+PICTURE_STAGE=6_final TOP_VARIANT=eco``).
 
 Sign-off of the swapped top
 ---------------------------
